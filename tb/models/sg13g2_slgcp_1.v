@@ -1,0 +1,20 @@
+// Clock gate cell for simulation
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input GATE,
+  input SCE,
+  input CLK
+);
+
+  reg enable_latch;
+
+  // open while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
