@@ -398,3 +398,115 @@ cycles after the end-of-image beat, and include every visibility of the beats
 accepted before it. ``xform_start``
 follows ``eoi_accept`` once the apodizer pipeline and the crossbar hold no
 load write.
+
+Floorplan
+---------
+
+The block is a rectangle of aspect ratio 1.5:1, long side east-west. Its core
+is sized for a starting utilization of 46%: the synthesized standard-cell area
+with scan flops, plus the 801,710 um2 of the ten macros, over the core area.
+The macros alone are
+
+===================================  =====  ==================  ============
+Macro                                Count  Size (um)           Area (um2)
+===================================  =====  ==================  ============
+RM_IHPSG13_1P_256x64_c2_bm_bist      8      784.48 x 118.78     745,456
+RM_IHPSG13_1P_256x16_c2_bm_bist      2      236.80 x 118.78     56,254
+===================================  =====  ==================  ============
+
+so with about 550,000 um2 of cells the core is near 2,940,000 um2, or
+2,100 x 1,400 um. The floorplan script computes the outline from the
+synthesized netlist, and the outline is fixed at RTL freeze.
+
+The banks stand in two columns of four with a vertical spine of about 200 um
+between the columns. Every signal pin of a bank is on one long edge, so each
+bank is placed unrotated (R0 or MX) with its pins facing a channel:
+
+=======================  ===========  =============
+Rows from north          Orientation  Pins face
+=======================  ===========  =============
+row 3, at the north edge R0           channel P
+channel P, about 240 um
+row 2                    MX           channel P
+middle band
+row 1                    R0           channel Q
+channel Q, about 240 um
+row 0, at the south edge MX           channel Q
+=======================  ===========  =============
+
+Each channel holds the DOUT capture registers, the first read-mux level, the
+2:1 write muxes and the hold delay cells of its four banks. The engine fills
+the spine and the centre of the middle band, where it meets both channels.
+The sequencer, configuration and status logic sit in the west half of the
+middle band, and the output stage and FIFO in its east half next to the
+formatter pins. A west strip of about 300 um holds the ingest, mapper and
+apodizer, with the two window tables facing each other across the apodizer
+(R0 above, MX below). The rounder is placed with a density cap around it, so
+that a later change of rounding finds room.
+
+=================================  ====================================
+Pins                               Edge
+=================================  ====================================
+``cor_*``                          west
+``fmt_*``                          east
+clocks and resets                  southwest corner
+``scan_*``                         south
+=================================  ====================================
+
+Clock tree
+----------
+
+clk_core enters at the southwest corner, far from the banks and the engine.
+A placed trunk of buffers, routed on Metal4 and Metal5 at double width and
+spacing, runs from the corner to the centre of the bank field and splits into
+taps for channel P, channel Q, the spine, the middle band and the west strip.
+The tree builder makes the leaves below the taps, at most 8 sinks a leaf
+(IHP's fanout limit binds clock nets too). The SRAM clock pins are balanced
+with the register leaves. clk_fmt has a short tree at the east end of the
+middle band.
+
+The read path sets the budget. With no clock lead on the SRAMs it keeps
+about 1.3 ns at the slow corner:
+
+=========================================  ========
+Item                                       ns
+=========================================  ========
+Period                                     7.50
+SRAM clock to output, slow, with 5% OCV    -5.47
+Capture flop setup                         -0.15
+Setup uncertainty                          -0.25
+Clock OCV on the capture path              -0.15
+Margin                                     1.48
+=========================================  ========
+
+Insertion delay (the latest arrival at any register or SRAM clock pin) must
+be at most 3.0 ns and skew (the latest less the earliest arrival over the same
+pins) at most 0.6 ns, at every corner. The sign-off tool reports the mean
+register arrival and leaves macro pins out, so the project's clock script
+measures both figures.
+
+Power grid
+----------
+
+The grid has Metal1 rails under the cell rows, Metal5 straps, and TopMetal1
+straps, which are the block's supply pins. Over each SRAM a macro grid of
+Metal5 stripes crosses the SRAM's Metal4 supply stripes and ties VDD! and
+VDDARRAY! to VDD. TopMetal2 is left to the chip. Static IR drop must be at
+most 3% of the supply on each rail, fed from the chip's TopMetal2 crossings
+that the integration notes state.
+
+Late changes
+------------
+
+After netlist freeze the floorplan, macros, grid and clock tree stay fixed.
+Each change is a script on the routed database that adds or moves at most 300
+instances, and new flops join existing clock leaves and scan chains. Two
+changes are provided for in the base design:
+
+- Round half to even at every stage. The rounder receives each component's
+  registered below-half sticky bit, and the change sets the increment to half
+  and (sticky or lsb). The rounder keeps at least 0.75 ns of setup slack in
+  the base layout for it.
+- Sticky row-pass and column-pass saturation flags in status bits 30 and 31.
+  The rounder's saturation events exist in the base design, and their gate's
+  clock leaf has room for two more flops.
