@@ -232,7 +232,8 @@ Write crossbar, no register at the bank  R+9 / R+10          SRAM write edge
 Read-to-write latency is 9 cycles for every word, within the limit of 10. A
 stage starts only after the previous stage's last write (edge R+10 of its
 last pair). In stages 0 to 4 pairs start on every second cycle without gaps,
-so a stage takes 1,024 cycles plus an 11-cycle drain.
+so a stage takes 1,036 cycles: 1,024 for its pairs, one to register the map of
+the first pair, and 11 to drain.
 
 In stage 5 the sequencer starts a pair only when the FIFO holds at least two
 free entries beyond the beats already in flight, and it keeps starts on even
@@ -466,7 +467,8 @@ with the register leaves. clk_fmt has a short tree at the east end of the
 middle band.
 
 The read path sets the budget. With no clock lead on the SRAMs it keeps
-about 1.3 ns at the slow corner:
+about 1.5 ns at the slow corner, by this estimate from the slow-corner
+Liberty tables (the routed figure is in the run records):
 
 =========================================  ========
 Item                                       ns
@@ -488,10 +490,12 @@ measures both figures.
 Power grid
 ----------
 
-The grid has Metal1 rails under the cell rows, Metal5 straps, and TopMetal1
-straps, which are the block's supply pins. Over each SRAM a macro grid of
-Metal5 stripes crosses the SRAM's Metal4 supply stripes and ties VDD! and
-VDDARRAY! to VDD. TopMetal2 is left to the chip. Static IR drop must be at
+The grid has Metal1 rails under the cell rows and TopMetal1 straps across
+the whole block, which are the block's supply pins. Over each SRAM a macro
+grid of Metal5 stripes crosses the SRAM's Metal4 supply stripes and ties VDD!
+and VDDARRAY! to VDD. Metal5 carries no straps over the standard cells: Metal5
+runs east-west like the rails, so straps there would block the rails' via
+stacks up to TopMetal1. TopMetal2 is left to the chip. Static IR drop must be at
 most 3% of the supply on each rail, fed from the chip's TopMetal2 crossings
 that the integration notes state.
 

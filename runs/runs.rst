@@ -1,0 +1,20 @@
+Stoat-IMG runs
+==============
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner (1.08 V, 125 C) with 0.25 ns uncertainty on clk_core and 5% OCV
+derates, from parasitics estimated at placement unless the stage says
+otherwise. Area is standard-cell area in um2, without the 801,698 um2 of the
+ten SRAMs. A dash means the figure does not exist at that stage, or, in the commit
+column, that the run used a flow from before its first commit (its record
+says how it differs).
+
+==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================
+Run         Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area       Record
+==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================
+synth-01    e33b7a9  synthesis     --        --        --         --        --     615,738    :doc:`synth-01`
+place-01    --       placement     --        --        --         265       --     --         :doc:`place-01`
+place-02    --       placement     -3.724    -104.494  --         0         --     --         :doc:`place-01`
+place-03    --       placement     -0.579    -5.640    --         0         --     777,000    :doc:`place-03`
+place-04    fcdf411  placement     -0.045    -0.136    --         0         --     777,490    :doc:`place-03`
+==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

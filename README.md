@@ -1,0 +1,71 @@
+# Stoat-IMG
+
+Stoat-IMG is the hexagonal-FFT imager of a synthetic-aperture microwave
+radiometer processor. It folds the correlator's visibilities onto a 64 x 64
+oblique lattice, weights them by a Kaiser-Bessel window, transforms the
+lattice in place with six radix-4 stages in eight single-port SRAM banks, and
+streams the real image to the formatter through an asynchronous FIFO. It is
+one flat block on IHP SG13G2 at 133 MHz: 35,297 standard cells at synthesis
+plus ten SRAMs, with full scan and hand-instantiated clock gating.
+
+![Placed layout](doc/images/stoat_img_place.png)
+
+The design is **not signed off**. It is placed and meets the placement-stage
+timing goal. Clock tree, routing and the full sign-off run are the next work,
+and every open item stands in `signoff/pending`.
+
+## Targets and results
+
+Figures are from commit fcdf411 and the runs named (see `runs/runs.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV | slack >= 0 at 7.5 ns | -0.045 ns (placement, estimated wires) | place-04 |
+| clk_fmt setup, slow corner | slack >= 0 at 10 ns | +2.544 ns (placement) | place-04 |
+| Hold, slow and fast, 50 ps uncertainty | slack >= 0 | not measured yet (no clock tree) | |
+| clk_core insertion delay | <= 3.0 ns | not measured yet | |
+| clk_core skew | <= 0.6 ns | not measured yet | |
+| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1) | place-04 |
+| Starting utilization | 46% | 46.09% | place-04 |
+| Static IR drop per rail | <= 3% | not measured yet | |
+| Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload` |
+| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs | synth-01 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | place-04 |
+
+## Using it
+
+You need the installed tools of this machine: Yosys (with `read_slang`),
+OpenROAD, Icarus Verilog, Verilator, KLayout, the IHP SG13G2 PDK in
+`$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`, Python 3
+with numpy and pytest, and the sign-off command `signoff`, which is the
+project's sign-off: only its SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's self-tests, checks the committed test cases against their
+generator, runs the four-state X check and the scan tracer's own test,
+`signoff run signoff/stoat_img.toml --only lock,design,bench,mutants`, the
+flow through placement, the floorplan and scan rule check, and
+`signoff run --early` on the placed database. It takes about 15 minutes on 8
+threads.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make images`,
+`make check-floorplan`, `make xcheck`. Build results go to `build/`, which
+you can make a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface description, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file; top `stoat_img` |
+| `tb/` | self-checking top-level testbench and a clock-gate cell model |
+| `model/` | bit-accurate reference model, schedule model, case generator |
+| `tests/cases/` | generated test cases (committed with their generator) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis script and the Tcl flow stages |
+| `scripts/` | floorplan check, X check, scan shift simulation, clock report, layout picture |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and records |
