@@ -1,0 +1,116 @@
+Stoat-IMG verification
+======================
+
+Stoat-IMG is verified against a bit-accurate reference model written from the
+specification before the RTL. The model generates the stimulus and the exact
+expected formatter stream for every testbench run, and the self-checking
+top-level testbench compares every beat. The sign-off command runs the
+testbench on the RTL and on netlists, draws mutants, and measures coverage.
+The project's own scripts cover what the sign-off command does not measure.
+
+Reference model
+---------------
+
+``model/stoat_model.py`` models the parser, mapper, apodizer, the six stages
+with scaling, rounding and saturation, the output order and index, and the
+status word. ``model/schedule.py`` counts the cycles of the schedule and
+checks the bank claims of the memory organization. You run both with
+``make test-model``.
+
+==========================================  =========================================================
+Self-test                                   What it checks
+==========================================  =========================================================
+bank map                                    256 words a bank and a one-to-one map over all 2,048 words
+pairs                                       four banks, two in each half, for all 3,072 pairs
+word address                                no word holds two samples of one butterfly; (0, -1) folds
+                                            to (0, 63)
+transform against numpy                     fixed-point result within a derived error bound of the
+                                            floating-point inverse transform
+output order                                every pixel appears in exactly one beat
+rounding                                    round half to even differs from round half up only on
+                                            exact halves
+schedule                                    every write 9 cycles after its read, in the half opposite
+                                            to that cycle's reads; the image budget at widths 4 and 2
+==========================================  =========================================================
+
+Every self-test was seen to fail on a deliberately broken model (for example
+the parity bank map, the old word formula, a conjugated twiddle or a missing
+digit reversal). ``model/make_cases.py --check`` regenerates the committed
+cases and fails on any difference.
+
+Testbench runs
+--------------
+
+The testbench ``tb/stoat_img_tb.sv`` reads ``tests/cases/NAME/input.hex`` and
+``expect.hex`` for the run ``+test=NAME``. In every run it also checks that
+``cor_ready`` and the ``fmt_*`` outputs change only just after their own clock
+edges (or at their own domain's reset), that ``cor_ready`` is low in reset and
+for the 256 cycles of the clear pass, and that the clocks drift against each
+other (clk_fmt is 10.006 ns).
+
+================  ====================================================================================
+Run               What it adds to the beat-by-beat comparison
+================  ====================================================================================
+workload          three full-hexagon images, correlator always valid, formatter always ready; prints
+                  ``FIGURE image_cycles`` and ``FIGURE engine_width``; fails over 8,600 cycles
+config            window, radius and stage-shift beats right before and after visibilities
+errors            malformed, outside-hexagon (including -16) and duplicate visibilities, one-lane
+                  beats, both lanes in one bank
+backpressure      random correlator gaps and long formatter stalls
+saturation        full-scale samples with zero shifts
+core_reset        a 9 ns clk_core reset in mid-output and one during a load, a beat offered in the
+                  first cycle after each release, then the reset status beat and an exact image
+fmt_reset         a clk_fmt reset with the FIFO full; later beats are an in-order subsequence of the
+                  unsent ones, and the damaged image's own status has the loss flag
+quadrants         visibilities in all four sign quadrants and single impulses, pixel by pixel
+status_race       a status beat held by the formatter while a short image's end-of-image beat waits;
+                  each status word carries its own image's counts
+================  ====================================================================================
+
+All nine runs take 3.6 s of simulation together. The testbench was seen to
+fail on a behavioural stand-in of the block with faults injected (wrong
+pixels or counts, ``cor_ready`` rising in the clear pass, stale FIFO beats
+after either reset, a missing loss flag, ``fmt_valid`` changing between
+edges, an end-of-image beat accepted while a status waits, a hang) and on
+damaged case files.
+
+The testbench does not check: unknown values (Verilator is two-state, so the
+X check below covers them), ``fmt_valid`` falling before a transfer, the
+exact number of stall cycles of a window beat or a lane conflict, both
+resets at once as a scenario, or scan. Read-to-write latency and the
+absence of read-against-write conflicts are checked by assertions in the
+crossbar, in every run.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant draw catches 29 of 30 mutants over all modules and 20 of
+20 in control logic (CI run of commit fcdf411). The survivor is
+``u_fifo.write_hold_count_q[0]`` stuck at 0, which shortens the write side's
+hold after a flush from five cycles to two. The hold is a margin against a
+synchronizer that resolves a cycle late, which zero-delay simulation never
+shows, and no port-level test in RTL simulation tells the two apart. It is
+listed here as a known survivor.
+
+Line and branch coverage pass at 90% with two exclusions, each with its
+reason in the sign-off configuration: the 33 twiddle table entries that no
+stage can address, and the scan-mode bypass of the reset synchronizers.
+
+Own checks
+----------
+
+=======================  =================================================================  ==============================
+Script                   What it checks                                                     Seen to fail on
+=======================  =================================================================  ==============================
+``scripts/xcheck.sh``    four-state Icarus run from all-X inputs: no control output         a flop without reset feeding
+                         (``cor_ready``, ``fmt_valid``, ``fmt_last``, ``scan_out``)         ``cor_ready``
+                         unknown after reset, ``fmt_data`` and ``fmt_index`` known when
+                         ``fmt_valid`` is high
+``scripts/scan_shift.sh``  traces every chain of a netlist, checks clock domains and chain  a broken chain link, a flop on
+                         ends, and shifts a pattern through all eight chains                the wrong clock, a chain that
+                                                                                            ends on a synchronizer
+``scripts/clock_report.tcl``  clk_core insertion delay and skew over register and SRAM     tightened limits
+                         clock pins at each corner, clock fanout, the rounder's event leaf
+``scripts/check_floorplan.py``  outline, starting utilization, macros, halos, orientation,  a rotated bank and a moved
+                         pin sides and layers, scan flops                                   correlator pin
+=======================  =================================================================  ==============================

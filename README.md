@@ -48,8 +48,7 @@ It runs the model's self-tests, checks the committed test cases against their
 generator, runs the four-state X check and the scan tracer's own test,
 `signoff run signoff/stoat_img.toml --only lock,design,bench,mutants`, the
 flow through placement, the floorplan and scan rule check, and
-`signoff run --early` on the placed database. It takes about 15 minutes on 8
-threads.
+`signoff run --early` on the placed database. It takes about 12 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make images`,
 `make check-floorplan`, `make xcheck`. Build results go to `build/`, which
@@ -59,7 +58,7 @@ you can make a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, integration notes, design review |
+| `doc/` | specification, interface description, integration notes, verification, design review |
 | `rtl/` | SystemVerilog, one module per file; top `stoat_img` |
 | `tb/` | self-checking top-level testbench and a clock-gate cell model |
 | `model/` | bit-accurate reference model, schedule model, case generator |
