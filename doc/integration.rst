@@ -28,14 +28,14 @@ The outline figures come from the floorplan stage of the run recorded as
 Pins
 ----
 
-=====================  ==========================  =========================
-Group                  Edge                        Layer
-=====================  ==========================  =========================
-``cor_*``              west, middle band           Metal3
-``fmt_*``              east, middle band           Metal3
-clocks and resets      west, lowest 30 um          Metal3
-``scan_*``             south, under the west strip Metal2
-=====================  ==========================  =========================
+=====================  ============================  =========================
+Group                  Edge                          Layer
+=====================  ============================  =========================
+``cor_*``              west, middle band             Metal3
+``fmt_*``              east, middle band             Metal3
+clocks and resets      west, lowest 30 um            Metal3
+``scan_*``             south, under the west strip   Metal2
+=====================  ============================  =========================
 
 clk_core and rst_core_n enter at the southwest corner, next to the chip's
 clock block. Keep the chip's clock route to that corner short, because the

@@ -423,17 +423,17 @@ The banks stand in two columns of four with a vertical spine of about 200 um
 between the columns. Every signal pin of a bank is on one long edge, so each
 bank is placed unrotated (R0 or MX) with its pins facing a channel:
 
-=======================  ===========  =============
-Rows from north          Orientation  Pins face
-=======================  ===========  =============
-row 3, at the north edge R0           channel P
+=========================  ===========  =============
+Rows from north            Orientation  Pins face
+=========================  ===========  =============
+row 3, at the north edge   R0           channel P
 channel P, about 240 um
-row 2                    MX           channel P
+row 2                      MX           channel P
 middle band
-row 1                    R0           channel Q
+row 1                      R0           channel Q
 channel Q, about 240 um
-row 0, at the south edge MX           channel Q
-=======================  ===========  =============
+row 0, at the south edge   MX           channel Q
+=========================  ===========  =============
 
 Each channel holds the DOUT capture registers, the first read-mux level, the
 2:1 write muxes and the hold delay cells of its four banks. The engine fills

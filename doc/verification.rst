@@ -99,18 +99,29 @@ stage can address, and the scan-mode bypass of the reset synchronizers.
 Own checks
 ----------
 
-=======================  =================================================================  ==============================
-Script                   What it checks                                                     Seen to fail on
-=======================  =================================================================  ==============================
-``scripts/xcheck.sh``    four-state Icarus run from all-X inputs: no control output         a flop without reset feeding
-                         (``cor_ready``, ``fmt_valid``, ``fmt_last``, ``scan_out``)         ``cor_ready``
-                         unknown after reset, ``fmt_data`` and ``fmt_index`` known when
-                         ``fmt_valid`` is high
-``scripts/scan_shift.sh``  traces every chain of a netlist, checks clock domains and chain  a broken chain link, a flop on
-                         ends, and shifts a pattern through all eight chains                the wrong clock, a chain that
-                                                                                            ends on a synchronizer
-``scripts/clock_report.tcl``  clk_core insertion delay and skew over register and SRAM     tightened limits
-                         clock pins at each corner, clock fanout, the rounder's event leaf
-``scripts/check_floorplan.py``  outline, starting utilization, macros, halos, orientation,  a rotated bank and a moved
-                         pin sides and layers, scan flops                                   correlator pin
-=======================  =================================================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Script
+     - What it checks
+     - Seen to fail on
+   * - ``scripts/xcheck.sh``
+     - four-state Icarus run from all-X inputs: no control output
+       (``cor_ready``, ``fmt_valid``, ``fmt_last``, ``scan_out``) unknown after
+       reset, and ``fmt_data`` and ``fmt_index`` known while ``fmt_valid`` is
+       high
+     - a flop without reset feeding ``cor_ready``
+   * - ``scripts/scan_shift.sh``
+     - traces every chain of a netlist, checks the clock domain of each chain
+       and its last flop, and shifts a pattern through all eight chains
+     - a broken chain link, a flop on the wrong clock, a chain that ends on a
+       synchronizer
+   * - ``scripts/clock_report.tcl``
+     - clk_core insertion delay and skew over register and SRAM clock pins at
+       each corner, clock fanout, the rounder's event leaf
+     - tightened limits
+   * - ``scripts/check_floorplan.py``
+     - outline, starting utilization, macros, halos, orientation, pin sides
+       and layers, scan flops
+     - a rotated bank and a moved correlator pin

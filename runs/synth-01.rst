@@ -16,12 +16,12 @@ three complex multipliers about 5,000), 4,000 for the crossbar, 5,000 for the
 apodizer, 1,960 for the FIFO, 870 for the mapper, 600 for the ingest and 230
 for the output stage.
 
-=============  ==========  ====================================================
-Width          Cells       Source
-=============  ==========  ====================================================
-4              35,307      synthesized, with the ten SRAMs
-2              about 24,000  estimate: half the multipliers and butterfly lanes
-=============  ==========  ====================================================
+=============  ==============  ====================================================
+Width          Cells           Source
+=============  ==============  ====================================================
+4              35,307          synthesized, with the ten SRAMs
+2              about 24,000    estimate: half the multipliers and butterfly lanes
+=============  ==============  ====================================================
 
 Width 4 is 4,300 cells above the 31,000 target and width 2 would be about
 7,000 below it, so width 4 is the nearer and stays. Width 2 was not built.
