@@ -419,9 +419,12 @@ so with about 550,000 um2 of cells the core is near 2,940,000 um2, or
 2,100 x 1,400 um. The floorplan script computes the outline from the
 synthesized netlist, and the outline is fixed at RTL freeze.
 
-The banks stand in two columns of four with a vertical spine of about 200 um
-between the columns. Every signal pin of a bank is on one long edge, so each
-bank is placed unrotated (R0 or MX) with its pins facing a channel:
+The banks stand in two columns of four with a vertical spine of 280 um
+between the columns and a corridor of 60 um between the east column and the
+core edge. The plan's spine of 200 um and banks flush with the east edge
+overflowed at the east ends of the channels (run place-01), so both were
+widened. Every signal pin of a bank is on one long edge, so each bank is
+placed unrotated (R0 or MX) with its pins facing a channel:
 
 =========================  ===========  =============
 Rows from north            Orientation  Pins face
@@ -435,14 +438,19 @@ channel Q, about 240 um
 row 0, at the south edge   MX           channel Q
 =========================  ===========  =============
 
-Each channel holds the DOUT capture registers, the first read-mux level, the
-2:1 write muxes and the hold delay cells of its four banks. The engine fills
+Channels P and Q are 240 um high and the middle band 519 um. Banks 0 to 3
+(half 0, read together) line channel P and banks 4 to 7 line channel Q, so
+each channel completes the first read-mux level of its own half and sends
+only two words to the spine. Each channel holds the DOUT capture registers,
+the first read-mux level, the 2:1 write muxes and the hold delay cells of its
+four banks. Every macro has a halo of 10 um. The engine fills
 the spine and the centre of the middle band, where it meets both channels.
 The sequencer, configuration and status logic sit in the west half of the
 middle band, and the output stage and FIFO in its east half next to the
-formatter pins. A west strip of about 300 um holds the ingest, mapper and
-apodizer, with the two window tables facing each other across the apodizer
-(R0 above, MX below). The rounder is placed with a density cap around it, so
+formatter pins. A west strip of 302 um holds the ingest, mapper and
+apodizer, with the two window tables against the west edge facing each other
+across a gap of 140 um (R0 above, MX below) that holds the apodizer and the
+correlator pins. The rounder is placed with a density cap around it, so
 that a later change of rounding finds room.
 
 =================================  ====================================
