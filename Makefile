@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place images check-floorplan signoff-early signoff-ci test-model test-cases xcheck scan-shift-test ci clean FORCE
+.PHONY: all synth floorplan place scan cts route finish signoff images check-floorplan signoff-early signoff-ci test-model test-cases xcheck scan-shift-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,8 +76,78 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 
 place: $(BUILD_DIR)/3_place.odb
 
-# Clock tree, routing and finishing follow here as stages 4_cts, 5_route and
-# 6_final, each from the database of the stage before.
+# Scan stitching by placement
+$(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
+	$(call run_stage,3_scan,$(OPENROAD) $(FLOW_DIR)/stoat_img/scan.tcl)
+
+scan: $(BUILD_DIR)/3_scan.odb
+
+# Clock tree and timing repair
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILE) scripts/clock_report.tcl,$(SDC_FILE))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(call run_stage,4_cts,$(OPENROAD) $(FLOW_DIR)/stoat_img/cts.tcl)
+	-CLOCK_ODB=$@ $(OPENROAD) -threads 4 scripts/clock_report.tcl > $(REPORT_DIR)/4_cts_clock.txt 2>&1
+	@grep 'clock report: \(FAIL\|pass\)' $(REPORT_DIR)/4_cts_clock.txt || true
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# Global routing, repair and antennas
+$(BUILD_DIR)/5_1_global.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/5_1_global.stamp
+	$(call run_stage,5_1_global,$(OPENROAD) $(FLOW_DIR)/stoat_img/global_route.tcl)
+
+# Detailed routing
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_global.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/route.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
+	$(call run_stage,5_route,$(OPENROAD) $(FLOW_DIR)/stoat_img/route.tcl)
+
+route: $(BUILD_DIR)/5_route.odb
+
+# Fill, final views and GDS
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/stoat_img/finish.tcl)
+	@mkdir -p $(IMAGE_DIR)
+	LAYOUT_DB=$@ IMAGE_DIR=$(IMAGE_DIR) $(OPENROAD) scripts/layout_png.tcl > $(LOG_DIR)/6_image.log 2>&1
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call run_stage,6_gds,klayout -zz -r $(FLOW_DIR)/stoat_img/gds.py \
+	  -rd design_def=$(BUILD_DIR)/6_final.def -rd gds_out=$@.part \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd sram_gds=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds)
+	@mv $@.part $@
+
+finish: $(BUILD_DIR)/6_final.gds
+
+# Sign-off of the final layout and the project's own checks
+# Every check runs, and the target fails at the end if any of them failed.
+CLOCK_SPEF := $(BUILD_DIR)/6_final.spef
+signoff: $(BUILD_DIR)/6_final.gds
+	@failed=""; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	echo "signoff: scan shift on $(BUILD_DIR)/6_final.v"; \
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v || failed="$$failed scan-shift"; \
+	echo "signoff: clock report on $(BUILD_DIR)/6_final.odb"; \
+	CLOCK_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF_SLOW=$(CLOCK_SPEF) CLOCK_SPEF_TYP=$(CLOCK_SPEF) \
+	  CLOCK_SPEF_FAST=$(CLOCK_SPEF) $(OPENROAD) -threads 4 scripts/clock_report.tcl \
+	  || failed="$$failed clock-report"; \
+	echo "signoff: four-state check of the RTL"; \
+	scripts/xcheck.sh || failed="$$failed xcheck"; \
+	echo "signoff: floorplan and scan rules"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # Layout picture
 images: $(BUILD_DIR)/3_place.odb

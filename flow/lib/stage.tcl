@@ -17,11 +17,23 @@ proc open_stage {stage} {
 # Apply wire models, cell limits and constraints
 proc apply_settings {} {
   source $::platform_dir/setRC.tcl
+  # Estimate clock wires on the layers that they are routed on
+  set_wire_rc -clock -layers [split [string map {- " "} $::clock_layers]]
   set_dont_use $::dont_use_cells
   read_sdc $::env(SDC_FILE)
+  apply_flow_exceptions
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     apply_layers
   }
+}
+
+# Add the flow's own timing exceptions
+# Sign-off holds scan_en in both modes (low in func, high in shift), so it never
+# times a path from it. The flow leaves the pin free so that repair meets hold on
+# the shift paths, and drops only setup from it, which would otherwise ask its
+# tree of 5,300 pins to arrive within 2 ns of a clk_fmt edge.
+proc apply_flow_exceptions {} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Set routing layers and their global routing capacity
@@ -29,6 +41,63 @@ proc apply_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   dict for {layer adjustment} $::routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Return the centre of an instance, a pin or a port in microns
+proc centre {object} {
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+# Split items {object x y} into groups of at most a given size by location
+# Each cut runs across the wider side of the group, at the count that keeps
+# every part a multiple of the group size.
+proc split_by_location {items size} {
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set cut [expr {round([llength $items] * double($groups / 2) / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_location [lrange $sorted $cut end] $size]]
+}
+
+# Repair setup without chains of rebuffers
+# The repair can string dozens of single-drive rebuffers in series on a path and
+# then fail on it. Such chains are taken out again, and the second pass sizes
+# and swaps without buffering.
+proc repair_setup {} {
+  repair_timing -setup -repair_tns 100
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set linked [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+    if {$linked} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "repair: [llength $chained] rebuffers in chains"
+  # An empty list would make remove_buffers strip every buffer, the clock tree too
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -repair_tns 100 -skip_buffering
   }
 }
 
@@ -58,6 +127,56 @@ proc report_timing_summary {stage} {
   tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 10
     -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -digits 3}
   tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+# Write setup and hold slack at every corner
+proc report_corner_slack {stage} {
+  set file [open_report $stage slack "$stage: worst slack and total negative slack at every corner"]
+  set stream [open $file a]
+  puts $stream [format "%-6s %10s %10s %10s %10s" corner setup_ns setup_tns hold_ns hold_tns]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set figures {}
+    foreach value [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+      [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]] {
+      lappend figures [sta::time_sta_ui $value]
+    }
+    puts $stream [format "%-6s %10.3f %10.3f %10.3f %10.3f" $name {*}$figures]
+  }
+  close $stream
+  tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -scenes fast
+    -format end -digits 3}
+  tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes fast
+    -format end -digits 3}
+  tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes slow
+    -format end -digits 3}
+  puts [exec cat $file]
+}
+
+# Write the clock arrivals at the slow corner
+proc report_clock_tree {stage} {
+  set file [open_report $stage clock_tree "$stage: clock arrival at register and SRAM clock pins, slow corner, estimated wires"]
+  set stream [open $file a]
+  foreach clock {clk_core clk_fmt} {
+    set times [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    puts $stream [format "%-8s %5d pins, earliest %.3f ns, latest %.3f ns, skew %.3f ns" \
+      $clock [llength $times] $first $last [expr {$last - $first}]]
+  }
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          incr buffers
+        }
+      }
+    }
+  }
+  puts $stream "clock buffers $buffers"
+  close $stream
+  puts [exec cat $file]
 }
 
 # Write cell count, area and utilization

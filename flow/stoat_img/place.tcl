@@ -20,7 +20,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup paths before legalization
-repair_timing -setup -repair_tns 100
+repair_setup
 
 # Cap the density of the rounder
 # Each rounder cell keeps two free sites on either side through legalization, which

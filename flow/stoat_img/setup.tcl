@@ -37,9 +37,15 @@ set dont_use_cells {
 }
 set scan_flop sg13g2_sdfrbp_1
 
+# Antenna diode
+set diode_cell sg13g2_antennanp
+
+# Fill cells, without decap
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
 # Routing layers
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set supply_pin_layer TopMetal1

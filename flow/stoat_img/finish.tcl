@@ -1,0 +1,30 @@
+# Stoat-IMG final views
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/stoat_img/setup.tcl
+
+open_stage 5_route
+set ::clock_tree_built 1
+apply_settings
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+# Plain fill cells only, because decap cells placed after routing break the
+# kit's Metal1 spacing rule.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Write the database and the views
+save_stage 6_final
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+write_def $build_dir/6_final.def
+
+# Extract the wires and time every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_timing_summary 6_final
+report_corner_slack 6_final
+report_cells 6_final
+report_rounder 6_final
