@@ -10,21 +10,22 @@ plus ten SRAMs, with full scan and hand-instantiated clock gating.
 
 ![Placed layout](doc/images/stoat_img_place.png)
 
-The design is **not signed off**. It is placed and meets the placement-stage
-timing goal. Clock tree, routing and the full sign-off run are the next work,
-and every open item stands in `signoff/pending`.
+The design is **not signed off**. It is placed, scan-stitched and clock-tree
+synthesized, and global routing has no overflow. Detailed routing, the GDS
+and the full sign-off run are the next work, and every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit fcdf411 and the runs named (see `runs/runs.rst`).
+Figures are from the runs named, recorded in `runs/runs.rst` with their commits (placement fcdf411, clock tree 8f28404).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV | slack >= 0 at 7.5 ns | -0.045 ns (placement, estimated wires) | place-04 |
+| clk_core setup, slow corner, 5% OCV | slack >= 0 at 7.5 ns | -0.045 ns at placement, -0.059 ns at the clock tree stage, -0.617 ns at global route (estimated wires) | place-04, cts-01 |
 | clk_fmt setup, slow corner | slack >= 0 at 10 ns | +2.544 ns (placement) | place-04 |
-| Hold, slow and fast, 50 ps uncertainty | slack >= 0 | not measured yet (no clock tree) | |
-| clk_core insertion delay | <= 3.0 ns | not measured yet | |
-| clk_core skew | <= 0.6 ns | not measured yet | |
+| Hold, slow and fast, 50 ps uncertainty | slack >= 0 | +0.054 ns slow, +0.021 ns fast (clock tree stage, estimated wires) | cts-01 |
+| clk_core insertion delay | <= 3.0 ns | 3.496 ns slow (missed), 2.583 typ, 2.032 fast | cts-01 |
+| clk_core skew | <= 0.6 ns | 0.526 ns slow, 0.418 typ, 0.344 fast | cts-01 |
 | Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1) | place-04 |
 | Starting utilization | 46% | 46.09% | place-04 |
 | Static IR drop per rail | <= 3% | not measured yet | |
