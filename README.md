@@ -11,8 +11,9 @@ plus ten SRAMs, with full scan and hand-instantiated clock gating.
 ![Placed layout](doc/images/stoat_img_place.png)
 
 The design is **not signed off**. It is placed, scan-stitched and clock-tree
-synthesized, and global routing has no overflow. Detailed routing, the GDS
-and the full sign-off run are the next work, and every open item stands in
+synthesized, global routing has no overflow, and the first detailed route
+converged to no router violations (run route-01). Antenna repair, the GDS and
+the full sign-off run are the next work, and every open item stands in
 `signoff/pending`.
 
 ## Targets and results
