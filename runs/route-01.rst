@@ -21,8 +21,18 @@ The router converged in four passes, in about 25 minutes:
    Total wire length = 3930427 um.
    Total number of vias = 361843.
 
-The antenna check after that route found 12 violations, and the stage started
-its repair round with a second detailed route. That round, the finishing
-stage, the GDS and the sign-off run had not finished when this record was
-written, so no extracted timing, DRC deck, LVS or IR-drop figure exists yet
-for this layout.
+The antenna check after that route found 12 violations. One repair round
+with a second detailed route cleared them:
+
+.. code-block:: text
+
+   5_route: detailed route
+   router violations 0
+   antenna violations 0
+   standard cells       49112      877131.8 um2
+   buffers and delay    10716
+   utilization                         51.5 %
+
+The finishing stage wrote the final database, DEF and netlist at the end of
+the session. The GDS, extracted timing, the DRC deck, LVS, IR drop and the
+sign-off run had not run when this record was written.

@@ -19,5 +19,5 @@ place-03    --       placement     -0.579    -5.640    --         0         --  
 place-04    fcdf411  placement     -0.045    -0.136    --         0         --     777,490    :doc:`place-03`
 cts-01      8f28404  clock tree    -0.059    -0.202    0.021      --        --     836,945    :doc:`cts-01`
 groute-01   8f28404  global route  -0.617    -20.829   0.050      0         --     --         :doc:`cts-01`
-route-01    8f28404  detail route  --        --        --         0         0      --         :doc:`route-01`
+route-01    8f28404  detail route  --        --        --         0         0      877,132    :doc:`route-01`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -12,8 +12,8 @@ plus ten SRAMs, with full scan and hand-instantiated clock gating.
 
 The design is **not signed off**. It is placed, scan-stitched and clock-tree
 synthesized, global routing has no overflow, and the first detailed route
-converged to no router violations (run route-01). Antenna repair, the GDS and
-the full sign-off run are the next work, and every open item stands in
+ended with no router or antenna violations (run route-01). The GDS and the
+full sign-off run are the next work, and every open item stands in
 `signoff/pending`.
 
 ## Targets and results
