@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place scan cts route finish signoff images check-floorplan signoff-early signoff-ci test-model test-cases xcheck scan-shift-test ci clean FORCE
+.PHONY: all synth floorplan place scan cts route finish feed-points signoff images check-floorplan signoff-early signoff-ci test-model test-cases xcheck scan-shift-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,11 +110,18 @@ $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_global.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(call run_stage,5_route,$(OPENROAD) $(FLOW_DIR)/stoat_img/route.tcl)
 
-route: $(BUILD_DIR)/5_route.odb
+# Scripted ECO on the routed database
+$(BUILD_DIR)/5_2_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.stamp
+	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)
+
+route: $(BUILD_DIR)/5_2_eco.odb
 
 # Fill, final views and GDS
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) $(FLOW_DIR)/stoat_img/finish.tcl)
@@ -129,9 +136,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 
 finish: $(BUILD_DIR)/6_final.gds
 
+# Supply feed points for the drop analysis, from the floorplan's straps
+feed-points: $(BUILD_DIR)/2_floorplan.odb
+	openroad -python -no_splash scripts/feed_points.py $< signoff/$(DESIGN).power.toml
+
 # Sign-off of the final layout and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
-CLOCK_SPEF := $(BUILD_DIR)/6_final.spef
+CLOCK_SPEF := $(BUILD_DIR)/6_final
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
@@ -139,8 +150,8 @@ signoff: $(BUILD_DIR)/6_final.gds
 	echo "signoff: scan shift on $(BUILD_DIR)/6_final.v"; \
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v || failed="$$failed scan-shift"; \
 	echo "signoff: clock report on $(BUILD_DIR)/6_final.odb"; \
-	CLOCK_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF_SLOW=$(CLOCK_SPEF) CLOCK_SPEF_TYP=$(CLOCK_SPEF) \
-	  CLOCK_SPEF_FAST=$(CLOCK_SPEF) $(OPENROAD) -threads 4 scripts/clock_report.tcl \
+	CLOCK_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF_SLOW=$(CLOCK_SPEF)_slow.spef CLOCK_SPEF_TYP=$(CLOCK_SPEF)_typ.spef \
+	  CLOCK_SPEF_FAST=$(CLOCK_SPEF)_fast.spef $(OPENROAD) -threads 4 scripts/clock_report.tcl \
 	  || failed="$$failed clock-report"; \
 	echo "signoff: four-state check of the RTL"; \
 	scripts/xcheck.sh || failed="$$failed xcheck"; \
@@ -160,7 +171,7 @@ check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
 
 # Sign-off steps that CI runs
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<

@@ -1,8 +1,9 @@
 # Stoat-IMG final views
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/stoat_img/setup.tcl
+source $::env(FLOW_DIR)/stoat_img/extract.tcl
 
-open_stage 5_route
+open_stage 5_2_eco
 set ::clock_tree_built 1
 apply_settings
 set_propagated_clock [all_clocks]
@@ -20,10 +21,7 @@ write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 write_def $build_dir/6_final.def
 
 # Extract the wires and time every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+extract_corners 6_final
 report_timing_summary 6_final
 report_corner_slack 6_final
 report_cells 6_final

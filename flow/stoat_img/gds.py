@@ -66,5 +66,7 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(out_file)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+merged.write(out_file, options)
 print(f"gds: wrote {out_file}, {merged.cells()} cells")

@@ -15,7 +15,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {[check_antennas -report_file $report_dir/5_route_antennas.txt] == 0} {
     break
   }
-  repair_antennas $diode_cell -iterations 5
+  repair_antennas $diode_cell -iterations 1
   detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 }
 
