@@ -112,7 +112,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 
 # Scripted ECO on the routed database
 $(BUILD_DIR)/5_2_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/spef.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.stamp
 	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)

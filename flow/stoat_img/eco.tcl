@@ -10,7 +10,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Time the extracted wires
-extract_corners 5_2_eco
+exec env EXTRACT_STAGE=5_route openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stoat_img/spef.tcl \
+  > $build_dir/logs/5_2_eco_extract.log 2>@1
+read_corners 5_route
 report_corner_slack 5_2_eco_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -159,26 +161,47 @@ report_worst_slack -max -digits 3
 # wires and are timed from their pins alone.
 repair_design -slew_margin 15 -cap_margin 15
 
-# Size up clock leaf drivers with slow edges
+# Mend clock leaves with slow edges
 # Sign-off holds every register clock pin to 150 ps at the typical corner. The
-# slow corner, which these slews come from, is about 1.3 times slower.
+# slow corner, which these slews come from, is about 1.3 times slower. A weak
+# leaf driver is sized up, and the strongest is moved to the centre of its
+# sinks, because such a leaf was left far from them.
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_limit 0.18
-set resized {}
+set mended {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= $clock_slew_limit} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] isBlock] || [get_property $pin slew_max_rise] <= $clock_slew_limit} {
     continue
   }
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  set inst [$driver getInst]
+  set net [$db_pin getNet]
+  set inst [[$net getFirstOutput] getInst]
   set master [[$inst getMaster] getName]
   puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max_rise]] ns, driver [$inst getName] ($master)"
-  if {[dict exists $stronger $master] && [lsearch -exact $resized [$inst getName]] < 0} {
-    replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
-    lappend resized [$inst getName]
+  if {[lsearch -exact $mended [$inst getName]] >= 0} {
+    continue
   }
+  lappend mended [$inst getName]
+  if {[dict exists $stronger $master]} {
+    replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) * $micron - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) * $micron - [[$inst getMaster] getHeight] / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $resized] clock leaf drivers sized up"
+puts "eco: [llength $mended] clock leaf drivers sized up or moved"
 
 # Repair setup, then hold with a small margin at every corner
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -22,6 +22,7 @@ write_def $build_dir/6_final.def
 
 # Extract the wires and time every corner
 extract_corners 6_final
+read_corners 6_final
 report_timing_summary 6_final
 report_corner_slack 6_final
 report_cells 6_final
