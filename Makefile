@@ -110,17 +110,26 @@ $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/5_1_global.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(call run_stage,5_route,$(OPENROAD) $(FLOW_DIR)/stoat_img/route.tcl)
 
-# Scripted ECO on the routed database
+# Scripted ECO on the routed database, in two rounds
+# The second round repairs what the first one's new routes gave away.
+ECO_SCRIPTS := $(FLOW_DIR)/stoat_img/eco.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/spef.tcl
+
 $(BUILD_DIR)/5_2_eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/spef.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+	$(call write_stamp,$< $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.stamp
-	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)
+	$(call run_stage,5_2_eco,env ECO_INPUT=5_route ECO_OUTPUT=5_2_eco $(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)
 
-route: $(BUILD_DIR)/5_2_eco.odb
+$(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call write_stamp,$< $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
+	$(call run_stage,5_3_eco,env ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)
+
+route: $(BUILD_DIR)/5_3_eco.odb
 
 # Fill, final views and GDS
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp

@@ -415,9 +415,20 @@ RM_IHPSG13_1P_256x64_c2_bm_bist      8      784.48 x 118.78     745,456
 RM_IHPSG13_1P_256x16_c2_bm_bist      2      236.80 x 118.78     56,254
 ===================================  =====  ==================  ============
 
-so with about 550,000 um2 of cells the core is near 2,940,000 um2, or
-2,100 x 1,400 um. The floorplan script computes the outline from the
-synthesized netlist, and the outline is fixed at RTL freeze.
+The floorplan script computes the outline from the synthesized netlist. The
+RTL is frozen (see RTL freeze), and the outline that it gives is fixed:
+
+=========================  ==========================  ===============
+Item                       Size                        Area (um2)
+=========================  ==========================  ===============
+Die                        2,244.96 x 1,496.88 um      3,360,436
+Core                       2,211.36 x 1,474.20 um      3,259,987
+Standard cells with scan   35,297 cells                700,700
+Macros                     10 SRAMs                    801,699
+=========================  ==========================  ===============
+
+so the starting utilization is 46.09% and the die's aspect ratio 1.4998:1
+(floorplan of run place-04, from the netlist of run synth-01).
 
 The banks stand in two columns of four with a vertical spine of 280 um
 between the columns and a corridor of 60 um between the east column and the
@@ -506,6 +517,15 @@ runs east-west like the rails, so straps there would block the rails' via
 stacks up to TopMetal1. TopMetal2 is left to the chip. Static IR drop must be at
 most 3% of the supply on each rail, fed from the chip's TopMetal2 crossings
 that the integration notes state.
+
+RTL freeze
+----------
+
+The RTL of commit e33b7a9 is frozen, with the outline given under Floorplan.
+The routed runs called for no change to it, because the misses that they
+showed were closed in the layout. Any later change to the RTL needs a reason
+from a report, a review or a failing test, and is made on the routed
+database as a late change.
 
 Late changes
 ------------

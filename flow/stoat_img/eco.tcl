@@ -3,17 +3,19 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/stoat_img/setup.tcl
 source $::env(FLOW_DIR)/stoat_img/extract.tcl
 
-open_stage 5_route
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_OUTPUT)
+open_stage $input
 set ::clock_tree_built 1
 apply_settings
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Time the extracted wires
-exec env EXTRACT_STAGE=5_route openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stoat_img/spef.tcl \
-  > $build_dir/logs/5_2_eco_extract.log 2>@1
-read_corners 5_route
-report_corner_slack 5_2_eco_extracted
+exec env EXTRACT_STAGE=$input openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stoat_img/spef.tcl \
+  > $build_dir/logs/${stage}_extract.log 2>@1
+read_corners $input
+report_corner_slack ${stage}_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Return each net's pins, keyed by net name
@@ -203,9 +205,11 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: [llength $mended] clock leaf drivers sized up or moved"
 
-# Repair setup, then hold with a small margin at every corner
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+# Repair setup, then hold at every corner
+# The margins cover the nets that are routed again: after the first round, a
+# read path that the repair left at +0.03 ns came out at -0.14 ns.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
 
 # Legalize new and resized cells only
 # Unchanged cells are locked meanwhile, so that their routes stay valid.
@@ -256,21 +260,21 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $destroyed routed nets unrouted"
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # Repair antennas on the rerouted nets, at most twice
 for {set round 0} {$round < 2} {incr round} {
-  if {[check_antennas -report_file $report_dir/5_2_eco_antennas.txt] == 0} {
+  if {[check_antennas -report_file $report_dir/${stage}_antennas.txt] == 0} {
     break
   }
   repair_antennas $diode_cell -iterations 1
-  detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 }
 
 # Count what is left
 set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $report_dir/5_2_eco_antennas.txt]
-set file [open_report 5_2_eco drc "5_2_eco: detailed route after the ECO"]
+set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
+set file [open_report $stage drc "$stage: detailed route after the ECO"]
 set stream [open $file a]
 puts $stream "nets touched [dict size $touched]"
 puts $stream "router violations $violations"
@@ -278,5 +282,5 @@ puts $stream "antenna violations $antennas"
 close $stream
 puts [exec cat $file]
 
-save_stage 5_2_eco
-report_cells 5_2_eco
+save_stage $stage
+report_cells $stage
