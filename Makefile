@@ -126,10 +126,17 @@ $(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
 	$(call run_stage,5_3_eco,env ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco $(OPENROAD) $(FLOW_DIR)/stoat_img/eco.tcl)
 
-route: $(BUILD_DIR)/5_3_eco.odb
+# Repeaters half way along detoured nets
+$(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_detours.tcl $(FLOW_DIR)/stoat_img/route_points.py $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_4_eco.stamp
+	$(call run_stage,5_4_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_detours.tcl)
+
+route: $(BUILD_DIR)/5_4_eco.odb
 
 # Fill, final views and GDS
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp

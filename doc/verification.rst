@@ -92,9 +92,12 @@ synchronizer that resolves a cycle late, which zero-delay simulation never
 shows, and no port-level test in RTL simulation tells the two apart. It is
 listed here as a known survivor.
 
-Line and branch coverage pass at 90% with two exclusions, each with its
-reason in the sign-off configuration: the 33 twiddle table entries that no
-stage can address, and the scan-mode bypass of the reset synchronizers.
+Line and branch coverage reach 100% of the counted points against the
+specification's 90%, with two exclusions, each with its reason in the
+sign-off configuration: the 33 twiddle table entries that no stage can
+address, and the scan-mode bypass of the reset synchronizers (CI run of
+commit 6e7d3ea). Coverage is part of ``make ci``, so a change that drops it
+below 90% fails CI.
 
 Own checks
 ----------

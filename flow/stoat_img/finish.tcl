@@ -3,10 +3,23 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/stoat_img/setup.tcl
 source $::env(FLOW_DIR)/stoat_img/extract.tcl
 
-open_stage 5_3_eco
+open_stage 5_4_eco
 set ::clock_tree_built 1
 apply_settings
 set_propagated_clock [all_clocks]
+
+# Rename nets that carry an instance's name
+# The clock trunk's nets were created with the names of their buffers, which a
+# Verilog netlist can't hold, so each takes a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed"
 
 # Fill the rows
 # Plain fill cells only, because decap cells placed after routing break the

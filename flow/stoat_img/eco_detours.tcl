@@ -1,0 +1,281 @@
+# Stoat-IMG repeaters on detoured nets
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/stoat_img/setup.tcl
+source $::env(FLOW_DIR)/stoat_img/extract.tcl
+
+set input 5_3_eco
+set stage 5_4_eco
+open_stage $input
+set ::clock_tree_built 1
+apply_settings
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the extracted wires
+exec env EXTRACT_STAGE=$input openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stoat_img/spef.tcl \
+  > $build_dir/logs/${stage}_extract.log 2>@1
+read_corners $input
+report_corner_slack ${stage}_extracted
+
+# Return each net's pins, keyed by net name
+proc net_pins {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+# Return each cell's master and location, keyed by instance name
+proc cell_states {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $result
+}
+
+# Return the worst slow-corner slew at a pin
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set nets_before [net_pins]
+set cells_before [cell_states]
+
+# Return the earliest and latest slow-corner arrival over pins
+proc arrival_range {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Return the worst setup slack at the given pins of the scan flops among clock pins
+proc flop_slack {clock_pins pin_names} {
+  set worst 1e30
+  foreach clock_pin $clock_pins {
+    set inst [get_cells -of_objects $clock_pin]
+    if {[get_property $inst ref_name] ne $::scan_flop} {
+      continue
+    }
+    foreach name $pin_names {
+      set slack [get_property [get_pins [get_full_name $inst]/$name] slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Delay the clk_core leaves whose flops capture failing paths
+# Each such leaf takes one delay buffer a round, while the paths that its flops
+# launch can spare it and its latest sink stays at or below the latest sink of
+# the tree, and the rounder keeps its reserve. The extracted wires are still
+# whole here, before any repeater splits a net.
+set delay_buffer sg13g2_buf_2
+set skew_step 0.13
+set skew_margin 0.05
+set rounder_reserve 0.80
+set skew_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set core_latest [lindex [arrival_range [all_registers -clock clk_core -clock_pins]] 1]
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  set moved 0
+  dict for {name pins} $leaves {
+    set last [lindex [arrival_range $pins] 1]
+    set capture [flop_slack $pins D]
+    set launch [flop_slack $pins {Q Q_N}]
+    if {$capture >= 0 || $launch <= $skew_step + $skew_margin || $last + $skew_step > $core_latest} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [centre $inst] x y
+    set buffer eco_late_$skew_count
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    incr skew_count
+    set rounder [get_property [find_timing_paths -path_delay max \
+      -to [get_pins {u_engine.result_a_q*/D u_engine.result_b_q*/D}]] slack]
+    if {$rounder < $rounder_reserve} {
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      set delay [$block findInst $buffer]
+      set source [[$delay findITerm A] getNet]
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      continue
+    }
+    puts [format "eco: %s later, capture %.3f ns, launch %.3f ns" $name $capture $launch]
+    incr moved
+  }
+  puts "eco: skew round $round, $moved leaves later"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Find long nets whose loads miss a limit
+# The SRAM rows block Metal1 to Metal4, so a net between the two sides of a row
+# is routed around the row's end, up to five times its span. The repair buffers
+# such a net on the straight line across the SRAM, and legalization then puts
+# the buffer beside the row, so it gains nothing. These nets get a repeater
+# half way along the route to each such load instead, and an SRAM output that
+# drives a long route gets one next to its pin. SRAM inputs are held to 0.476 ns at the
+# typical corner, about 0.6 ns at the slow corner that these slews come from.
+set cell_slew_limit 0.95
+set macro_slew_limit 0.55
+set macro_reach 30
+set requests {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[[$net getWire] getLength] < 300 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set iterm
+  }]
+  set macro_driver [[[$driver getInst] getMaster] isBlock]
+  foreach load $loads {
+    set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {$macro_driver && [llength $loads] == 1} {
+      set reach $macro_reach
+    } elseif {[pin_slew $load_pin] > ([[[$load getInst] getMaster] isBlock] ? $macro_slew_limit : $cell_slew_limit)} {
+      set reach 0
+    } else {
+      continue
+    }
+    lappend requests [list [$net getName] [[$driver getInst] getName] [[$load getInst] getName] \
+      [[$load getMTerm] getName] $reach]
+  }
+}
+puts "eco: [llength $requests] loads of long nets are candidates for a repeater"
+
+# Find the points along their routes
+set request_file $build_dir/${stage}_requests.txt
+set point_file $build_dir/${stage}_points.txt
+set stream [open $request_file w]
+foreach request $requests {
+  puts $stream [join $request " "]
+}
+close $stream
+exec openroad -python -no_splash $::env(FLOW_DIR)/stoat_img/route_points.py $build_dir/$input.odb \
+  $request_file $point_file > $build_dir/logs/${stage}_points.log 2>@1
+
+# Put a repeater at each point
+set repeater sg13g2_buf_4
+set count 0
+foreach line [split [string trim [exec cat $point_file]] \n] {
+  lassign [split $line " "] name load pin x y
+  insert_buffer -buffer_cell $repeater -load_pins [get_pins $load/$pin] -location [list $x $y] \
+    -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+  incr count
+}
+puts "eco: $count repeaters"
+
+global_route -start_incremental
+
+# Repair setup, then hold at every corner
+# Setup takes a small margin here, since the nets that carry a repeater are
+# still timed with their whole old route.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+report_check_types -max_slew -max_capacitance -violators
+
+# Legalize new and resized cells only
+# Unchanged cells are locked meanwhile, so that their routes stay valid.
+set cells_after [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set cells_after [cell_states]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed routed nets unrouted"
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+
+# Repair antennas on the rerouted nets, at most twice
+for {set round 0} {$round < 2} {incr round} {
+  if {[check_antennas -report_file $report_dir/${stage}_antennas.txt] == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 1
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+}
+
+# Count what is left
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
+set file [open_report $stage drc "$stage: detailed route after the repeaters"]
+set stream [open $file a]
+puts $stream "repeaters $count"
+puts $stream "nets touched [dict size $touched]"
+puts $stream "router violations $violations"
+puts $stream "antenna violations $antennas"
+close $stream
+puts [exec cat $file]
+
+save_stage $stage
+report_cells $stage
