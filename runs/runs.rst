@@ -4,7 +4,8 @@ Stoat-IMG runs
 Each row is one run of the flow that decided something. Slack is setup at the
 slow corner (1.08 V, 125 C) with 0.25 ns uncertainty on clk_core and 5% OCV
 derates, from parasitics estimated at placement unless the stage says
-otherwise. Area is standard-cell area in um2, without the 801,698 um2 of the
+otherwise. From run signoff-01 on, the wires are extracted, and hold is the
+worst over the three corners. Area is standard-cell area in um2, without the 801,698 um2 of the
 ten SRAMs. A dash means the figure does not exist at that stage, or, in the commit
 column, that the run used a flow from before its first commit (its record
 says how it differs).
@@ -20,4 +21,9 @@ place-04    fcdf411  placement     -0.045    -0.136    --         0         --  
 cts-01      8f28404  clock tree    -0.059    -0.202    0.021      --        --     836,945    :doc:`cts-01`
 groute-01   8f28404  global route  -0.617    -20.829   0.050      0         --     --         :doc:`cts-01`
 route-01    8f28404  detail route  --        --        --         0         0      877,132    :doc:`route-01`
+signoff-01  8f28404  sign-off      -0.595    -7.809    -0.077     --        0      --         :doc:`signoff-01`
+eco-01      6e7d3ea  ECO round 1   -0.137    -0.182    -0.070     --        0      879,772    :doc:`eco-01`
+eco-02      a87a6da  ECO round 2   -0.037    -0.053    0.076      --        0      889,609    :doc:`eco-02`
+eco-03      --       repeaters     -0.024    -0.054    0.074      --        0      --         :doc:`eco-03`
+@FINAL_ROWS@
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -49,6 +49,11 @@ proc pin_slew {pin} {
 set nets_before [net_pins]
 set cells_before [cell_states]
 
+# Start the incremental global route ahead of any change
+# A net that is made before this gets no route guide, and the detailed router
+# then leaves it unrouted without a word.
+global_route -start_incremental
+
 # Return the earliest and latest slow-corner arrival over pins
 proc arrival_range {pins} {
   set times [lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -196,8 +201,6 @@ foreach line [split [string trim [exec cat $point_file]] \n] {
 }
 puts "eco: $count repeaters"
 
-global_route -start_incremental
-
 # Repair setup, then hold at every corner
 # Setup takes a small margin here, since the nets that carry a repeater are
 # still timed with their whole old route.
@@ -265,7 +268,14 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 }
 
-# Count what is left
+# Count what is left, and stop on any net left without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
 set file [open_report $stage drc "$stage: detailed route after the repeaters"]
@@ -274,8 +284,12 @@ puts $stream "repeaters $count"
 puts $stream "nets touched [dict size $touched]"
 puts $stream "router violations $violations"
 puts $stream "antenna violations $antennas"
+puts $stream "unrouted nets [llength $unrouted]"
 close $stream
 puts [exec cat $file]
+if {[llength $unrouted] > 0} {
+  error "eco: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
 
 save_stage $stage
 report_cells $stage

@@ -8,31 +8,41 @@ streams the real image to the formatter through an asynchronous FIFO. It is
 one flat block on IHP SG13G2 at 133 MHz: 35,297 standard cells at synthesis
 plus ten SRAMs, with full scan and hand-instantiated clock gating.
 
-![Placed layout](doc/images/stoat_img_place.png)
+![Final layout](doc/images/stoat_img_final.png)
 
-The design is **not signed off**. It is placed, scan-stitched and clock-tree
-synthesized, global routing has no overflow, and the first detailed route
-ended with no router or antenna violations (run route-01). The GDS and the
-full sign-off run are the next work, and every open item stands in
-`signoff/pending`.
+The design is routed to GDS and **not signed off**: the whole sign-off run
+of the final layout ends OPEN, with every miss in `signoff/pending` (run
+@SIGNOFF_RUN@). The RTL is frozen at commit e33b7a9.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/runs.rst` with their commits (placement fcdf411, clock tree 8f28404).
+Figures are from the runs named, recorded in `runs/runs.rst` with their
+commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV | slack >= 0 at 7.5 ns | -0.045 ns at placement, -0.059 ns at the clock tree stage, -0.617 ns at global route (estimated wires) | place-04, cts-01 |
-| clk_fmt setup, slow corner | slack >= 0 at 10 ns | +2.544 ns (placement) | place-04 |
-| Hold, slow and fast, 50 ps uncertainty | slack >= 0 | +0.054 ns slow, +0.021 ns fast (clock tree stage, estimated wires) | cts-01 |
-| clk_core insertion delay | <= 3.0 ns | 3.496 ns slow (missed), 2.583 typ, 2.032 fast | cts-01 |
-| clk_core skew | <= 0.6 ns | 0.526 ns slow, 0.418 typ, 0.344 fast | cts-01 |
-| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1) | place-04 |
-| Starting utilization | 46% | 46.09% | place-04 |
-| Static IR drop per rail | <= 3% | not measured yet | |
+| clk_core setup, slow corner | slack >= 0 at 7.5 ns | @SETUP@ | @SIGNOFF_RUN@ |
+| clk_fmt setup, slow corner | slack >= 0 at 10 ns | @SETUP_FMT@ | @SIGNOFF_RUN@ |
+| Hold, every corner | slack >= 0 | @HOLD@ | @SIGNOFF_RUN@ |
+| Slew, capacitance, fanout | Liberty's and the SDC's | @ELECTRICAL@ | @SIGNOFF_RUN@ |
+| clk_core insertion delay | <= 3.0 ns | @INSERTION@ | @SIGNOFF_RUN@ |
+| clk_core skew | <= 0.6 ns | @SKEW@ | @SIGNOFF_RUN@ |
+| Static IR drop per rail | <= 3% | @IR@ | @SIGNOFF_RUN@ |
+| DRC, LVS, antennas | clean | @DECKS@ | @SIGNOFF_RUN@ |
+| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04 |
+| Starting utilization | 46% | 46.09% (700,700 um2 of cells with scan flops and 801,699 um2 of SRAMs over 3,259,987 um2) | place-04 |
 | Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload` |
-| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs | synth-01 |
+| Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | CI of 6e7d3ea |
+| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, @FINAL_CELLS@ placed cells at the end | synth-01, @SIGNOFF_RUN@ |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | place-04 |
+
+## RTL freeze
+
+The RTL of commit e33b7a9 is frozen, with the outline above. The routed
+runs called for no change to it, because every miss that they showed was a
+matter of the layout. A later RTL change needs a reason from a report, a
+review or a failing test, and is made on the routed database as a late
+change.
 
 ## Using it
 
@@ -48,13 +58,26 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-tests, checks the committed test cases against their
 generator, runs the four-state X check and the scan tracer's own test,
-`signoff run signoff/stoat_img.toml --only lock,design,bench,mutants`, the
-flow through placement, the floorplan and scan rule check, and
-`signoff run --early` on the placed database. It takes about 12 minutes.
+`signoff run signoff/stoat_img.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement, the floorplan and scan rule check, and
+`signoff run --early` on the placed database. It takes about 15 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make images`,
-`make check-floorplan`, `make xcheck`. Build results go to `build/`, which
-you can make a link to a cache folder.
+`make signoff` builds the layout from the RTL to the GDS (synthesis,
+floorplan, placement, scan stitching, clock tree, global and detailed
+routing, the routed-database ECO stages and the final views), then runs
+`signoff run signoff/stoat_img.toml` whole and the project's own checks: the
+scan shift simulation of the final netlist, the clock insertion delay and
+skew report on extracted wires, the four-state X check and the floorplan and
+scan rule check. From a clean checkout it takes about @REBUILD_TIME@ on 8
+threads. `make feed-points` regenerates the supply feed points of the drop
+analysis from the floorplan. Other targets: `make synth`, `make floorplan`,
+`make place`, `make route`, `make finish`, `make images`,
+`make check-floorplan`, `make xcheck`. Build results go to `build/`, which you
+can make a link to a cache folder.
+
+The sign-off command leaves the kit's extra DRC rules out, as it does for a
+release of over 10,000 cells (`[decks] extra_rules = false`). Two of those
+decks had run for almost two hours without ending (run signoff-01).
 
 ## Layout of the repository
 
