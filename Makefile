@@ -159,10 +159,12 @@ feed-points: $(BUILD_DIR)/2_floorplan.odb
 # Sign-off of the final layout and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
 CLOCK_SPEF := $(BUILD_DIR)/6_final
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	echo "signoff: scan shift on $(BUILD_DIR)/6_final.v"; \
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v || failed="$$failed scan-shift"; \
 	echo "signoff: clock report on $(BUILD_DIR)/6_final.odb"; \

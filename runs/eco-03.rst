@@ -36,15 +36,21 @@ SRAM input slew over 0.476 ns, typical      27 pins, 0.696 ns   none
 setup, slow corner                          -0.037 ns           -0.024 ns
 ==========================================  ==================  ==================
 
-Every capacitance miss and every SRAM input miss is gone. The 67 slew misses
-left are on nets with several loads, such as a scan connection from
-``u_engine.chain_pair_q[48]`` to ``u_crossbar.capture_word[307]``, which the
-first form did not take. Of the 654 repeaters, 542 went on SRAM outputs, and
-most of those had the load within a few tens of microns of the pin along the
-route and gained nothing.
+These figures are not valid. The stage inserted its repeaters before it
+started the incremental global route, so the new nets got no route guide,
+and the detailed router left 255 of them without wires while it reported no
+violation. An unrouted net has no parasitics, so its load was timed from its
+pins alone. The sign-off run above did not include the parasitics check,
+which would have shown the open nets. The same fault was found again in the
+first rebuild of the committed stage (100 nets without wires, sign-off's
+parasitics check failing on them), and the stage now starts the incremental
+route before its first change and stops on any signal net without wires.
 
-The committed form therefore takes each far load of a net with several
-loads, and leaves any load closer than 250 um along the route alone. The
-remaining setup misses are capture paths of the multiplier's scaled
-register, whose launch side has over 2 ns to spare, so the stage first
-delays the leaves whose flops capture failing paths.
+What the run did show: of the 654 repeaters, 542 went on SRAM outputs, and
+most of those had the load within a few tens of microns of the pin along the
+route, where a repeater gains nothing. The committed form therefore takes
+each far load of a net with several loads as well, and leaves any load
+closer than 250 um along the route alone. The setup misses are capture paths
+of the multiplier's scaled register, whose launch side has over 2 ns to
+spare, so the stage first delays the leaves whose flops capture failing
+paths.

@@ -24,6 +24,6 @@ route-01    8f28404  detail route  --        --        --         0         0   
 signoff-01  8f28404  sign-off      -0.595    -7.809    -0.077     --        0      --         :doc:`signoff-01`
 eco-01      6e7d3ea  ECO round 1   -0.137    -0.182    -0.070     --        0      879,772    :doc:`eco-01`
 eco-02      a87a6da  ECO round 2   -0.037    -0.053    0.076      --        0      889,609    :doc:`eco-02`
-eco-03      --       repeaters     -0.024    -0.054    0.074      --        0      --         :doc:`eco-03`
+eco-03      --       repeaters     --        --        --         --        --     --         :doc:`eco-03` (open nets, no figure)
 @FINAL_ROWS@
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================
