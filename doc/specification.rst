@@ -522,10 +522,11 @@ RTL freeze
 ----------
 
 The RTL of commit e33b7a9 is frozen, with the outline given under Floorplan.
-The routed runs called for no change to it, because the misses that they
-showed were closed in the layout. Any later change to the RTL needs a reason
-from a report, a review or a failing test, and is made on the routed
-database as a late change.
+The routed runs called for no change to it: every miss that they showed
+(slew on nets routed round the SRAM rows, SRAM read paths, a few tens of
+picoseconds of setup) is a matter of the layout and is worked on there. Any
+later change to the RTL needs a reason from a report, a review or a failing
+test, and is made on the routed database as a late change.
 
 Late changes
 ------------

@@ -39,8 +39,8 @@ commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
 ## RTL freeze
 
 The RTL of commit e33b7a9 is frozen, with the outline above. The routed
-runs called for no change to it, because every miss that they showed was a
-matter of the layout. A later RTL change needs a reason from a report, a
+runs called for no change to it: every miss that they showed is a matter of
+the layout and is worked on there. A later RTL change needs a reason from a report, a
 review or a failing test, and is made on the routed database as a late
 change.
 
