@@ -176,7 +176,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	echo "signoff: floorplan and scan rules"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	echo "signoff: the project's own checks passed; only SIGNOFF PASS above signs the design off"
 
 # Layout picture
 images: $(BUILD_DIR)/3_place.odb

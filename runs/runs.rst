@@ -25,5 +25,6 @@ signoff-01  8f28404  sign-off      -0.595    -7.809    -0.077     --        0   
 eco-01      6e7d3ea  ECO round 1   -0.137    -0.182    -0.070     --        0      879,772    :doc:`eco-01`
 eco-02      a87a6da  ECO round 2   -0.037    -0.053    0.076      --        0      889,609    :doc:`eco-02`
 eco-03      --       repeaters     --        --        --         --        --     --         :doc:`eco-03` (open nets, no figure)
-@FINAL_ROWS@
+rebuild-01  7075f31  rebuild       -0.064    -0.191    -0.005     0         0      892,336    :doc:`rebuild-01`
+signoff-02  908c39f  sign-off      -0.064    -0.191    0.020      --        0      892,336    :doc:`signoff-02`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

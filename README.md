@@ -12,7 +12,7 @@ plus ten SRAMs, with full scan and hand-instantiated clock gating.
 
 The design is routed to GDS and **not signed off**: the whole sign-off run
 of the final layout ends OPEN, with every miss in `signoff/pending` (run
-@SIGNOFF_RUN@). The RTL is frozen at commit e33b7a9.
+signoff-02). The RTL is frozen at commit e33b7a9.
 
 ## Targets and results
 
@@ -21,19 +21,19 @@ commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | slack >= 0 at 7.5 ns | @SETUP@ | @SIGNOFF_RUN@ |
-| clk_fmt setup, slow corner | slack >= 0 at 10 ns | @SETUP_FMT@ | @SIGNOFF_RUN@ |
-| Hold, every corner | slack >= 0 | @HOLD@ | @SIGNOFF_RUN@ |
-| Slew, capacitance, fanout | Liberty's and the SDC's | @ELECTRICAL@ | @SIGNOFF_RUN@ |
-| clk_core insertion delay | <= 3.0 ns | @INSERTION@ | @SIGNOFF_RUN@ |
-| clk_core skew | <= 0.6 ns | @SKEW@ | @SIGNOFF_RUN@ |
-| Static IR drop per rail | <= 3% | @IR@ | @SIGNOFF_RUN@ |
-| DRC, LVS, antennas | clean | @DECKS@ | @SIGNOFF_RUN@ |
+| clk_core setup, slow corner | slack >= 0 at 7.5 ns | -0.064 ns (6 of 11,722 endpoints, TNS -0.191 ns; SRAM reads into the capture registers) | signoff-02 |
+| clk_fmt setup, slow corner | slack >= 0 at 10 ns | +1.552 ns | signoff-02 |
+| Hold, every corner | slack >= 0 | +0.121 ns slow, +0.054 ns typical, +0.020 ns fast | signoff-02 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 37 pins over 1.0 ns slew and 3 over capacitance at the slow corner, 4 over slew at the typical, one net with fanout 9 (listed) | signoff-02 |
+| clk_core insertion delay | <= 3.0 ns | 2.943 ns slow, 1.980 typical, 1.361 fast | signoff-02 |
+| clk_core skew | <= 0.6 ns | 0.507 ns slow, 0.396 typical, 0.308 fast | signoff-02 |
+| Static IR drop per rail | <= 3% | 0.10% on VDD (1.21 mV), 0.10% on VSS (1.23 mV), fed at the chip straps of the integration notes | signoff-02 |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna violation; the kit's extra DRC rules and the density rules were not run (no metal fill) | signoff-02 |
 | Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04 |
 | Starting utilization | 46% | 46.09% (700,700 um2 of cells with scan flops and 801,699 um2 of SRAMs over 3,259,987 um2) | place-04 |
 | Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload` |
 | Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | CI of 6e7d3ea |
-| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, @FINAL_CELLS@ placed cells at the end | synth-01, @SIGNOFF_RUN@ |
+| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, 50,143 placed cells at the end | synth-01, signoff-02 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | place-04 |
 
 ## RTL freeze
@@ -68,7 +68,7 @@ routing, the routed-database ECO stages and the final views), then runs
 `signoff run signoff/stoat_img.toml` whole and the project's own checks: the
 scan shift simulation of the final netlist, the clock insertion delay and
 skew report on extracted wires, the four-state X check and the floorplan and
-scan rule check. From a clean checkout it takes about @REBUILD_TIME@ on 8
+scan rule check. From a clean checkout it takes about two and a half hours to the GDS and another 40 minutes for the sign-off run on 8
 threads. `make feed-points` regenerates the supply feed points of the drop
 analysis from the floorplan. Other targets: `make synth`, `make floorplan`,
 `make place`, `make route`, `make finish`, `make images`,
