@@ -128,3 +128,8 @@ Own checks
      - outline, starting utilization, macros, halos, orientation, pin sides
        and layers, scan flops
      - a rotated bank and a moved correlator pin
+
+``make signoff`` runs all four on the final layout after the sign-off
+command. On the layout of run rebuild-01 every one passed (run signoff-02):
+all eight chains shifted with no mismatch, and clk_core's insertion delay
+and skew were 2.943 ns and 0.507 ns at the slow corner.

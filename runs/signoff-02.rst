@@ -43,6 +43,35 @@ wire length                            3,961,030 um
 The figures went to ``runs/signoff.csv`` (16 of them), against which later
 runs are compared.
 
+The worst path, from sign-off's slow-corner report (clock tree lines
+shortened):
+
+.. code-block:: text
+
+   Startpoint: u_crossbar.g_bank[5].u_bank.u_ram   Endpoint: u_crossbar.capture_word[337]_reg
+                          Cap      Slew     Delay      Time
+                                   0.0639   0.0100    2.6676 ^ u_crossbar.g_bank[5].u_bank.u_ram/A_CLK
+        1    7.4759    0.0733    5.4571    8.1247 ^ u_crossbar.g_bank[5].u_bank.u_ram/A_DOUT[17]
+        1   70.0458    0.4454    0.4128    8.5374 ^ wire24174/X (sg13g2_buf_1)
+        1   43.5332    0.1054    0.3709    8.9083 ^ wire22110/X (sg13g2_buf_4)
+        1  115.0293    0.1967    0.3042    9.2125 ^ place21633/X (sg13g2_buf_4)
+                       0.2029    0.0288    9.2414 ^ u_crossbar.capture_word[337]_reg/D
+                                           9.2414   data arrival time
+                                           9.7465 ^ u_crossbar.capture_word[337]_reg/CLK
+                                 -0.2500   9.4965   clock uncertainty
+                                  0.0618   9.5583   clock reconvergence pessimism
+                                 -0.3807   9.1776   library setup time
+                                          -0.0638   slack (VIOLATED)
+
+Two things cost this path its last 64 ps. The SRAM's clock pin arrives
+0.42 ns after the capture register's: the SRAM hangs on a leaf of the
+register branch, whose seven delay buffers balance the ungated registers
+against the gated ones, and the capture register sits behind its bank's
+clock gate. And the first
+buffer after the SRAM output is a sg13g2_buf_1 that drives 70 fF. Neither
+comes from the repeater stage. Either an earlier SRAM clock leaf or a
+stronger first buffer would close it.
+
 What was not checked, as sign-off's notes say: the kit's extra DRC rules
 (``[decks] extra_rules = false``, as at a release of over 10,000 cells) and
 the density rules, because the layout carries no metal fill; the SRAMs are
