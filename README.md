@@ -40,9 +40,9 @@ commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
 
 The RTL of commit e33b7a9 is frozen, with the outline above. The routed
 runs called for no change to it: every miss that they showed is a matter of
-the layout and is worked on there. A later RTL change needs a reason from a report, a
-review or a failing test, and is made on the routed database as a late
-change.
+the layout and is worked on there. A later RTL change needs a reason from a
+report, a review or a failing test, and is made on the routed database as a
+late change.
 
 ## Using it
 
@@ -68,8 +68,10 @@ routing, the routed-database ECO stages and the final views), then runs
 `signoff run signoff/stoat_img.toml` whole and the project's own checks: the
 scan shift simulation of the final netlist, the clock insertion delay and
 skew report on extracted wires, the four-state X check and the floorplan and
-scan rule check. From a clean checkout it takes about two and a half hours to the GDS and another 40 minutes for the sign-off run on 8
-threads. `make feed-points` regenerates the supply feed points of the drop
+scan rule check. From a clean checkout it takes about two and a half hours
+to the GDS and another 35 minutes for the sign-off run and the own checks,
+on 8 threads (run rebuild-01). `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make feed-points` regenerates the supply feed points of the drop
 analysis from the floorplan. Other targets: `make synth`, `make floorplan`,
 `make place`, `make route`, `make finish`, `make images`,
 `make check-floorplan`, `make xcheck`. Build results go to `build/`, which you
