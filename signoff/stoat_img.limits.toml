@@ -77,3 +77,15 @@ load_ff = 20.0
 figure = "image_cycles_over_budget"
 value = "bench_image_cycles - (20600 - 3000 * bench_engine_width)"
 max = 0
+
+# Outline, frozen with the RTL: 2,244.96 x 1,496.88 um, 1.5:1, at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3350000
+max = 3360500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
