@@ -324,7 +324,9 @@ acknowledge handshake that acts on each domain's own clock edges:
   synchronizer stages, two more than the request, so the read side never sees
   a stale pointer after a flush.
 - A clk_fmt reset makes the write side flush, on clk_core edges, through the
-  same handshake in the other direction.
+  same handshake in the other direction. The write side then holds its
+  pointer at zero, and drops beats, from the clk_core edge at which it sees
+  the read side's request until five clk_core cycles after the request ends.
 - The FIFO storage has no reset.
 
 A reset of clk_core alone ends the image in progress and returns the

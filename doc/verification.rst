@@ -61,13 +61,15 @@ saturation        full-scale samples with zero shifts
 core_reset        a 9 ns clk_core reset in mid-output and one during a load, a beat offered in the
                   first cycle after each release, then the reset status beat and an exact image
 fmt_reset         a clk_fmt reset with the FIFO full; later beats are an in-order subsequence of the
-                  unsent ones, and the damaged image's own status has the loss flag
+                  unsent ones, and the damaged image's own status has the loss flag; a second clk_fmt
+                  reset held past the end of stage 5, after which the next end-of-image beat must wait
+                  for the write side's hold
 quadrants         visibilities in all four sign quadrants and single impulses, pixel by pixel
 status_race       a status beat held by the formatter while a short image's end-of-image beat waits;
                   each status word carries its own image's counts
 ================  ====================================================================================
 
-All nine runs take 3.6 s of simulation together. The testbench was seen to
+All nine runs take 3.4 s of simulation together. The testbench was seen to
 fail on a behavioural stand-in of the block with faults injected (wrong
 pixels or counts, ``cor_ready`` rising in the clear pass, stale FIFO beats
 after either reset, a missing loss flag, ``fmt_valid`` changing between
@@ -81,16 +83,28 @@ resets at once as a scenario, or scan. Read-to-write latency and the
 absence of read-against-write conflicts are checked by assertions in the
 crossbar, in every run.
 
+The write side's hold after a flush is checked at the ports in the fmt_reset
+run. The second clk_fmt reset there is held until image 1's status beat waits
+behind the flush and image 2's end-of-image beat is offered. After
+``rst_fmt_n`` rises, the read side's request can end no earlier than the fifth
+clk_fmt edge (two reset synchronizer stages, two acknowledge stages and the
+request flop). The write side sees the end through two stages and then holds
+for five clk_core cycles, so the status beat enters the FIFO at the eighth
+clk_core edge after that clk_fmt edge at the earliest, and the end-of-image
+beat can be taken from the ninth. The testbench fails an earlier one. The RTL
+takes it at the eleventh edge, and with the hold cut to two cycles at the
+eighth. The bound leaves two edges of slack, so a hold cut to three or four
+cycles would still pass. This is a known weakness of the check.
+
 Mutants and coverage
 --------------------
 
-The sign-off mutant draw catches 29 of 30 mutants over all modules and 20 of
-20 in control logic (CI run of commit fcdf411). The survivor is
-``u_fifo.write_hold_count_q[0]`` stuck at 0, which shortens the write side's
-hold after a flush from five cycles to two. The hold is a margin against a
-synchronizer that resolves a cycle late, which zero-delay simulation never
-shows, and no port-level test in RTL simulation tells the two apart. It is
-listed here as a known survivor.
+The sign-off mutant draw catches 30 of 30 mutants over all modules and 20 of
+20 in control logic, with 2 mutants proved equivalent and 3 set aside by the
+tool's RAM and scan rule (mutant run with the flush-hold check above). The
+mutant ``u_fifo.write_hold_count_q[0]`` stuck at 0, which shortens the write
+side's hold after a flush from five cycles to two, is caught by the fmt_reset
+run.
 
 Line and branch coverage reach 100% of the counted points against the
 specification's 90%, with two exclusions, each with its reason in the

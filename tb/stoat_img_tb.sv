@@ -15,6 +15,17 @@ module stoat_img_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam longint TRANSFORM_CYCLES = 6 * 1024;
   localparam int RESET_SYNC_EDGES = 2;
+  localparam int REQUEST_SYNC_EDGES = 2;
+  localparam int WRITE_HOLD_CYCLES = 5;
+
+  // Earliest end-of-image beat after a flush that a status beat waits on
+  // The read side's request can end at the fifth clk_fmt edge after rst_fmt_n
+  // rises (reset synchronizer, acknowledge synchronizer, request flop). The
+  // write side sees that two clk_core edges later and holds five cycles, the
+  // status beat enters the FIFO at the next edge, and the end-of-image beat
+  // can be taken one edge after that.
+  localparam int REQUEST_END_FMT_EDGES = RESET_SYNC_EDGES + REQUEST_SYNC_EDGES + 1;
+  localparam int HOLD_EARLIEST_EDGES = REQUEST_SYNC_EDGES + WRITE_HOLD_CYCLES + 2;
   localparam logic [79:0] RESET_STATUS_BEAT = {3'b000, 1'b1, 12'h000, 64'h0000_0000_2000_0000};
   localparam logic [79:0] LOSS_FLAG = 80'h1000_0000;
 
@@ -27,6 +38,7 @@ module stoat_img_tb;
   localparam int RACE_SETTLE = 64;
   localparam int RACE_HOLD = 400;
   localparam int DRAIN_EDGES = 300;
+  localparam int FLUSH_OVER_EOI = 400;
   localparam longint IDLE_LIMIT = 20000;
   localparam int ERROR_LIMIT = 10;
 
@@ -137,6 +149,13 @@ module stoat_img_tb;
   int loss_head;
   int loss_status;
   bit loss_first;
+
+  // Write-side hold after a clk_fmt reset
+  bit hold_watch;
+  bit request_end_known;
+  realtime request_end_time;
+  int request_end_edges;
+  int hold_checks;
 
   // Stop on a fatal condition
   // The time step still completes after $finish, so later checks of the same
@@ -308,6 +327,23 @@ module stoat_img_tb;
     endcase
   endfunction
 
+  // Check an end-of-image beat taken after a flush
+  function automatic void check_hold_end();
+    hold_watch = 0;
+    hold_checks++;
+    if (!request_end_known) begin
+      fail("end-of-image beat accepted while rst_fmt_n held the FIFO in a flush and a status beat waited");
+      return;
+    end
+    if (request_end_edges < HOLD_EARLIEST_EDGES) begin
+      fail($sformatf("end-of-image beat accepted %0d clk_core edges after the earliest end of the flush request, before the write side's hold of %0d cycles and the status beat (at least %0d edges)",
+                     request_end_edges, WRITE_HOLD_CYCLES, HOLD_EARLIEST_EDGES));
+      return;
+    end
+    $display("%0.1f ns: end-of-image beat accepted %0d clk_core edges after the earliest end of the flush request (at least %0d)",
+             $realtime, request_end_edges, HOLD_EARLIEST_EDGES);
+  endfunction
+
   // Account one correlator transfer
   function automatic void accept_beat();
     logic [1:0] kind;
@@ -325,6 +361,9 @@ module stoat_img_tb;
     if (race_armed && in_ptr == race_next_start) begin
       race_armed = 0;
       race_guard = 1;
+    end
+    if (kind == 2'd3 && hold_watch) begin
+      check_hold_end();
     end
     if (kind == 2'd3) begin
       if (race_guard) begin
@@ -357,6 +396,9 @@ module stoat_img_tb;
       eoi_pending = 0;
     end else begin
       core_after_release++;
+    end
+    if (hold_watch && request_end_known && core_edge_time > request_end_time) begin
+      request_end_edges++;
     end
     if (!judge_core) begin
       return;
@@ -410,6 +452,10 @@ module stoat_img_tb;
       fmt_after_release = 0;
     end else begin
       fmt_after_release++;
+    end
+    if (hold_watch && fmt_after_release == REQUEST_END_FMT_EDGES) begin
+      request_end_known = 1;
+      request_end_time = fmt_edge_time;
     end
     if (!judge_fmt) begin
       return;
@@ -709,8 +755,8 @@ module stoat_img_tb;
 
   // Reset clk_fmt alone in the middle of image 0's output with the FIFO full
   task automatic fmt_reset_scenario();
-    if (image_count < 2) begin
-      stop_run("fmt_reset needs two images");
+    if (image_count < 3) begin
+      stop_run("fmt_reset needs three images");
       return;
     end
     wait_mid_output();
@@ -738,6 +784,33 @@ module stoat_img_tb;
     #(6.1);
     rst_fmt_n = 1'b1;
     $display("%0.1f ns: rst_fmt_n released with fmt_ready high", $realtime);
+
+    // Reset clk_fmt again in the output of image 1 and hold it past stage 5
+    while (compare_mode != COMPARE_NORMAL || exp_ptr < status_position[1] + 1 + MID_OUTPUT_BEATS) begin
+      @(posedge clk_fmt);
+    end
+    #(3.7);
+    loss_head = exp_ptr;
+    loss_status = status_position[2];
+    loss_first = 1;
+    compare_mode = COMPARE_LOSS;
+    request_end_known = 0;
+    request_end_edges = 0;
+    hold_watch = 1;
+    fmt_reset_fall = $realtime;
+    rst_fmt_n = 1'b0;
+    $display("%0.1f ns: rst_fmt_n low after %0d pixel beats of image 1, held until image 2 waits on its end-of-image beat",
+             $realtime, exp_ptr - status_position[1] - 1);
+
+    // Offer image 2's end-of-image beat while image 1's status waits on the flush
+    while (in_ptr < image_eoi[2]) begin
+      @(posedge clk_core);
+    end
+    repeat (FLUSH_OVER_EOI) @(posedge clk_core);
+    @(posedge clk_fmt);
+    #(6.1);
+    rst_fmt_n = 1'b1;
+    $display("%0.1f ns: rst_fmt_n released with end-of-image beat %0d offered", $realtime, image_eoi[2]);
   endtask
 
   // Make one status beat wait on a full FIFO while a short image loads
@@ -859,6 +932,9 @@ module stoat_img_tb;
              in_ptr - 1, received, core_cycle);
 
     // Report
+    if (test_name == "fmt_reset" && hold_checks == 0) begin
+      fail("fmt_reset: no end-of-image beat was taken after the long clk_fmt reset, so the write side's hold went unchecked");
+    end
     if (test_name == "workload") begin
       if (eoi_accepted < 2) begin
         fail("workload: fewer than two end-of-image beats, no image interval measured");
@@ -919,6 +995,11 @@ module stoat_img_tb;
     loss_head = 0;
     loss_status = 0;
     loss_first = 0;
+    hold_watch = 0;
+    request_end_known = 0;
+    request_end_time = 0.0;
+    request_end_edges = 0;
+    hold_checks = 0;
 
     run_test();
   end
