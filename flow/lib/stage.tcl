@@ -254,6 +254,107 @@ proc report_rounder {stage} {
   puts $stream [format "density in box   %8.1f %%" [expr {100 * $cell_area / $box_area}]]
   set path [find_timing_paths -path_delay max -to [get_pins {u_engine.result_a_q*/D u_engine.result_b_q*/D}]]
   puts $stream [format "setup slack      %8.3f ns to the result registers" [get_property $path slack]]
+
+  # Give the slack of each component's result registers
+  set groups [dict create]
+  foreach pin [get_pins {u_engine.result_a_q*/D u_engine.result_b_q*/D}] {
+    if {[regexp {result_(a|b)_q\\?\[(\d+)\\?\]} [get_full_name $pin] -> side bit]} {
+      dict lappend groups "$side [expr {$bit / 16}]" $pin
+    }
+  }
+  foreach key [lsort [dict keys $groups]] {
+    lassign $key side component
+    set path [find_timing_paths -path_delay max -to [dict get $groups $key]]
+    puts $stream [format "  result_%s component %d  %8.3f ns" $side $component [get_property $path slack]]
+  }
+
+  # Count the free sites within 30 um of the rounder's box
+  set reach [expr {30 * $micron}]
+  set fx1 [expr {$x1 - $reach}]
+  set fy1 [expr {$y1 - $reach}]
+  set fx2 [expr {$x2 + $reach}]
+  set fy2 [expr {$y2 + $reach}]
+  set site_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max([$box xMin], $fx1)}]
+    set right [expr {min([$box xMax], $fx2)}]
+    if {[$box yMin] >= $fy1 && [$box yMax] <= $fy2 && $right > $left} {
+      set site_area [expr {$site_area + ($right - $left) * double([$box dy]) / $micron / $micron}]
+    }
+  }
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $fx1 && [$box xMax] <= $fx2 && [$box yMin] >= $fy1 && [$box yMax] <= $fy2} {
+      set used_area [expr {$used_area + [$box getDX] * double([$box getDY]) / $micron / $micron}]
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_um2 [expr {[$site getWidth] * double([$site getHeight]) / $micron / $micron}]
+  puts $stream [format "free sites       %8d within 30 um of the box (%.0f of %.0f um2 free, fill counted as free)" \
+    [expr {int(($site_area - $used_area) / $site_um2)}] [expr {$site_area - $used_area}] $site_area]
+
+  # Count the sinks of the saturation event leaf
+  set flop [$block findInst u_engine.u_rounder.sat_row_event_reg]
+  if {$flop eq "NULL"} {
+    error "report: no saturation event register"
+  }
+  set leaf [[$flop findITerm CLK] getNet]
+  set sinks [expr {[llength [$leaf getITerms]] - 1}]
+  puts $stream [format "event clock leaf %8d sinks on %s, room for %d more under the fanout limit of 8" \
+    $sinks [$leaf getName] [expr {8 - $sinks}]]
   close $stream
   puts [exec cat $file]
+}
+
+# Write the nets whose global route runs far beyond their bounding box
+# A route's length is taken from its guides, each counted along its long side
+# less its width of one routing cell.
+proc report_detours {stage} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set rows {}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    incr routed
+    set length 0.0
+    foreach guide $guides {
+      set box [$guide getBox]
+      set length [expr {$length + abs([$box dx] - [$box dy])}]
+    }
+    set length [expr {$length / $micron}]
+    set bbox [$net getTermBBox]
+    set span [expr {([$bbox dx] + [$bbox dy]) / $micron}]
+    if {$span >= 100 && $length > 2 * $span} {
+      set driver [$net getFirstOutput]
+      set driver [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+      lappend rows [list [expr {$length / $span}] $length $span [$net getName] $driver]
+    }
+  }
+  if {$routed == 0} {
+    error "report: no global route to measure"
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set file [open_report $stage detours "$stage: nets routed over twice their bounding box, of $routed routed nets"]
+  set stream [open $file a]
+  puts $stream "detoured nets over 100 um   [llength $rows]"
+  puts $stream [format "%6s %8s %8s  %s" ratio route_um span_um "net (driver)"]
+  foreach row [lrange $rows 0 24] {
+    lassign $row ratio length span name driver
+    puts $stream [format "%6.2f %8.0f %8.0f  %s (%s)" $ratio $length $span $name $driver]
+  }
+  close $stream
+  puts [exec head -n 12 $file]
 }

@@ -36,11 +36,13 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Add a clock buffer that drives a new net of its own name
+# Add a clock buffer that drives a new net named after it
+# A net can't share its buffer's name, because a Verilog netlist has one name
+# space for both.
 proc clock_buffer {name master input x y} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net
@@ -178,6 +180,18 @@ foreach name $regions {
   }
 }
 
+# Give the SRAM clock pins a tap of their own
+# It hangs from the centre ahead of every balance delay, so that each SRAM can
+# be delayed to just before its own capture registers.
+set sram_sinks [lmap pin $sram_pins {list $pin {*}[centre [$pin getInst]]}]
+lassign [centroid $sram_sinks] x y
+set sram_tap [clock_buffer clock_tap_srams $trunk_buffer $centre_net $x $y]
+foreach pin $sram_pins {
+  $pin connect $sram_tap
+}
+lappend tap_nets $sram_tap
+puts [format "clock: SRAM tap at %.0f %.0f um, %d SRAM clock pins" $x $y [llength $sram_pins]]
+
 # Give clk_fmt a tap at the east end of the middle band
 # The read side of the FIFO and the formatter port are there. The gate of the
 # FIFO read register takes the tap directly and the registers a branch.
@@ -295,57 +309,6 @@ proc clock_pins_below {net} {
   return $pins
 }
 
-# Hang each SRAM clock pin on the nearest register leaf with a free place
-set leaves {}
-foreach tap [$block getNets] {
-  if {![string match clock_tap_*_registers [$tap getName]] || [string match *fmt* [$tap getName]]} {
-    continue
-  }
-  set pending [list $tap]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[[$inst getMaster] getName] eq $scan_flop} {
-        incr flops
-      }
-    }
-    if {$flops > 0 && [llength [$net getITerms]] - 1 < $leaf_size} {
-      lappend leaves [list $net {*}[centre [[$net getFirstOutput] getInst]]]
-    }
-  }
-}
-foreach pin $sram_pins {
-  lassign [centre $pin] x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {$distance < $best_distance} {
-      set best [lindex $leaf 0]
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register leaf left for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-  if {[llength [$best getITerms]] - 1 >= $leaf_size} {
-    set index [lsearch -index 0 $leaves $best]
-    set leaves [lreplace $leaves $index $index]
-  }
-  puts [format "clock: %s on %s, %.0f um away" [[$pin getInst] getName] [$best getName] $best_distance]
-}
-
 # Return the earliest and latest slow-corner arrival over pins
 proc arrival_range {pins} {
   set times [lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -354,8 +317,13 @@ proc arrival_range {pins} {
 
 # Insert buffers in series ahead of an input pin
 proc delay_input {input count} {
-  global delay_buffer delay_count
+  global delay_buffer delay_count micron
   lassign [centre [$input getInst]] x y
+  if {[[[$input getInst] getMaster] isBlock]} {
+    set box [$input getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  }
   set pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
@@ -488,6 +456,73 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Return the earliest slow-corner clock arrival at the registers that capture an SRAM's output
+# The search follows the outputs' nets through at most four levels of logic.
+proc capture_arrival {sram} {
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set times {}
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          lappend times [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  if {[llength $times] == 0} {
+    error "clock: no capture register found for [$sram getName]"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# Clock each SRAM just before its capture registers
+# The SRAM tap first takes the delay that every SRAM can share, then each SRAM
+# clock pin takes its own buffers in series. None is taken off again, because
+# removing a cell on global routes leaves the parasitics inconsistent (EST-0104).
+set sram_margin 0.05
+proc balance_srams {} {
+  global sram_pins sram_margin delay_step block
+  set slacks {}
+  foreach pin $sram_pins {
+    set sram [$pin getInst]
+    set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+    lappend slacks [expr {[capture_arrival $sram] - $sram_margin - $arrival}]
+  }
+  set shared [expr {int(floor([tcl::mathfunc::min {*}$slacks] / $delay_step))}]
+  if {$shared > 0} {
+    delay_input [[$block findInst clock_tap_srams] findITerm A] $shared
+  }
+  foreach pin $sram_pins slack $slacks {
+    set count [expr {max(int(floor($slack / $delay_step)) - max($shared, 0), 0)}]
+    if {$count > 0} {
+      delay_input $pin $count
+    }
+    puts [format "clock: %s %.3f ns before its capture registers, %d delay buffers" \
+      [[$pin getInst] getName] [expr {$slack + $sram_margin}] $count]
+  }
+}
+estimate_parasitics -placement
+balance_srams
+
 # Time with the built tree
 # The constraints are read again so that the port budgets count from the mean
 # clock arrival at the registers.
@@ -522,11 +557,16 @@ proc reroute {body} {
 }
 
 # Collect the leaves of a clock with the input pin of their driver
+# SRAMs and clock gates count as registers in the timer, and are left out here
+# because the SRAMs have their own balance and a gate's delay moves its leaves.
 proc clock_leaves {clock} {
   set leaves [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves [$net getName] $pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [is_gate [$iterm getInst]]} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $pin
   }
   set result {}
   dict for {name pins} $leaves {
@@ -549,6 +589,10 @@ for {set round 0} {$round < 3} {incr round} {
     set leaves [clock_leaves $clock]
     set ranges [lmap leaf $leaves {arrival_range [lindex $leaf 1]}]
     set latest [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
+    set last_leaf [lindex $leaves [lsearch -real -index 1 $ranges $latest] 0]
+    puts [format "clock: %s leaves %d, earliest %.3f ns, latest %.3f ns behind %s" $clock [llength $leaves] \
+      $earliest $latest [[$last_leaf getInst] getName]]
     foreach leaf $leaves range $ranges {
       lassign $range first last
       if {$first >= $latest - $leaf_window} {
@@ -570,6 +614,9 @@ for {set round 0} {$round < 3} {incr round} {
       delay_input {*}$change
     }
   }
+}
+reroute {
+  balance_srams
 }
 report_clock_tree 4_cts
 

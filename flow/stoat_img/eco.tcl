@@ -249,6 +249,25 @@ dict for {name pins} [net_pins] {
     dict set touched $name 1
   }
 }
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $state} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -276,6 +295,10 @@ set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
 set file [open_report $stage drc "$stage: detailed route after the ECO"]
 set stream [open $file a]
+puts $stream "cells added $added"
+puts $stream "cells removed $removed"
+puts $stream "cells resized $resized"
+puts $stream "cells moved $moved"
 puts $stream "nets touched [dict size $touched]"
 puts $stream "router violations $violations"
 puts $stream "antenna violations $antennas"

@@ -190,14 +190,39 @@ close $stream
 exec openroad -python -no_splash $::env(FLOW_DIR)/stoat_img/route_points.py $build_dir/$input.odb \
   $request_file $point_file > $build_dir/logs/${stage}_points.log 2>@1
 
-# Put a repeater at each point
+# Put one repeater at each group of points of a net
+# Loads of one net whose points lie within a short reach of each other share a
+# route up to there, so they share one repeater.
 set repeater sg13g2_buf_4
-set count 0
+set share_reach 60.0
+set groups [dict create]
 foreach line [split [string trim [exec cat $point_file]] \n] {
   lassign [split $line " "] name load pin x y
-  insert_buffer -buffer_cell $repeater -load_pins [get_pins $load/$pin] -location [list $x $y] \
-    -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
-  incr count
+  set placed 0
+  if {[dict exists $groups $name]} {
+    set net_groups [dict get $groups $name]
+    for {set index 0} {$index < [llength $net_groups]} {incr index} {
+      lassign [lindex $net_groups $index] group_x group_y pins
+      if {abs($x - $group_x) + abs($y - $group_y) <= $share_reach && [llength $pins] < 8} {
+        lset net_groups $index 2 [concat $pins [list $load/$pin]]
+        dict set groups $name $net_groups
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    dict lappend groups $name [list $x $y [list $load/$pin]]
+  }
+}
+set count 0
+dict for {name net_groups} $groups {
+  foreach group $net_groups {
+    lassign $group x y pins
+    insert_buffer -buffer_cell $repeater -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+    incr count
+  }
 }
 puts "eco: $count repeaters"
 
@@ -207,6 +232,43 @@ puts "eco: $count repeaters"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 report_check_types -max_slew -max_capacitance -violators
+
+# Hold the fanout limit
+# A net over the limit keeps its nearest loads and gives the rest to a buffer
+# at their centre, because the repairs above can leave a net one load over.
+set fanout_limit 8
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  lassign [centre [[$net getFirstOutput] getInst]] driver_x driver_y
+  set ranked [lsort -real -index 0 [lmap load $loads {
+    lassign [centre [$load getInst]] x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y
+  }]]
+  set far [lrange $ranked [expr {$fanout_limit - 1}] end]
+  set xs [lmap item $far {lindex $item 2}]
+  set ys [lmap item $far {lindex $item 3}]
+  set pins [lmap item $far {
+    string cat [[[lindex $item 1] getInst] getName] / [[[lindex $item 1] getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell $repeater -load_pins [get_pins $pins] \
+    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+    -buffer_name eco_fanout_$split_count -net_name eco_fanout_net_$split_count
+  puts "eco: [$net getName] had [llength $loads] loads, [llength $far] moved to eco_fanout_$split_count"
+  incr split_count
+}
+puts "eco: $split_count nets split for fanout"
 
 # Legalize new and resized cells only
 # Unchanged cells are locked meanwhile, so that their routes stay valid.
@@ -246,6 +308,25 @@ dict for {name pins} [net_pins] {
     dict set touched $name 1
   }
 }
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $state} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -281,6 +362,10 @@ set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
 set file [open_report $stage drc "$stage: detailed route after the repeaters"]
 set stream [open $file a]
 puts $stream "repeaters $count"
+puts $stream "cells added $added"
+puts $stream "cells removed $removed"
+puts $stream "cells resized $resized"
+puts $stream "cells moved $moved"
 puts $stream "nets touched [dict size $touched]"
 puts $stream "router violations $violations"
 puts $stream "antenna violations $antennas"

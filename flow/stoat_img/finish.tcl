@@ -8,18 +8,18 @@ set ::clock_tree_built 1
 apply_settings
 set_propagated_clock [all_clocks]
 
-# Rename nets that carry an instance's name
-# The clock trunk's nets were created with the names of their buffers, which a
-# Verilog netlist can't hold, so each takes a suffix here.
+# Stop on a net that carries an instance's name
+# A Verilog netlist has one name space for nets and instances.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
+    lappend clashes [$net getName]
   }
 }
-puts "finish: $renamed nets renamed"
+if {[llength $clashes] > 0} {
+  error "finish: [llength $clashes] nets share an instance's name: [lrange $clashes 0 9]"
+}
 
 # Fill the rows
 # Plain fill cells only, because decap cells placed after routing break the

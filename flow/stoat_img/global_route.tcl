@@ -43,3 +43,4 @@ save_stage 5_1_global
 report_timing_summary 5_1_global
 report_corner_slack 5_1_global
 report_cells 5_1_global
+report_detours 5_1_global
