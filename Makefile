@@ -210,9 +210,12 @@ xcheck:
 scan-shift-test:
 	scripts/scan_shift.sh tests/scan/stoat_img_chains.v
 
-ci: test-model test-cases xcheck scan-shift-test signoff-ci place check-floorplan signoff-early
+ci: test-model test-cases xcheck scan-shift-test signoff-ci eco1-contrast eco2-contrast place check-floorplan signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Late changes and hand-off views
+-include eco/eco.mk flow/eco.mk flow/views.mk
