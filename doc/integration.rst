@@ -1,10 +1,15 @@
 Stoat-IMG integration notes
 ===========================
 
-Stoat-IMG is delivered as one flat hard block for a chip-level floorplan. This
-page tells you what the block needs from the chip around it: supply, clocks,
-resets, pin positions, timing budgets and test access. Port functions are in
-the interface description, and the block's plan is in the specification.
+Stoat-IMG is delivered as one flat hard block for a chip-level floorplan, in
+three revisions built from one checkout. Its port functions are in the
+interface description, and its plan is in the specification.
+
+Unless a figure names another run, the figures on this page are of the base
+layout of run rebuild-01, which the sign-off run signoff-02 judged at commit
+908c39f with the verdict OPEN (see Stoat-IMG runs). They will be replaced by
+the figures of the final sign-off run of each revision. No ECO layout has been
+built yet, so no ECO figure is given.
 
 Block outline
 -------------
@@ -23,23 +28,59 @@ Left to the chip          TopMetal2, over the whole block
 ========================  =========================================
 
 The outline figures come from the floorplan stage of the run recorded as
-``place-02`` in the run table. They are fixed at RTL freeze.
+``place-02`` in the run table. They are fixed at RTL freeze, and the late
+changes keep them.
 
 Pins
 ----
 
-=====================  ============================  =========================
-Group                  Edge                          Layer
-=====================  ============================  =========================
-``cor_*``              west, middle band             Metal3
-``fmt_*``              east, middle band             Metal3
-clocks and resets      west, lowest 30 um            Metal3
-``scan_*``             south, under the west strip   Metal2
-=====================  ============================  =========================
+The block has 199 signal pins and the two supply pins. Each signal pin is a
+Metal3 (west and east edges) or Metal2 (south edge) shape of 0.2 x 0.72 um on
+the edge of the outline. Positions are pin centres in microns from the
+block's southwest corner, measured along the edge (y on the west and east
+edges, x on the south edge). No pin is on the north edge.
 
-clk_core and rst_core_n enter at the southwest corner, next to the chip's
-clock block. Keep the chip's clock route to that corner short, because the
-block's own insertion delay budget of 3.0 ns is spent inside the block.
+.. The table below is the output of scripts/views/check_abstract.tcl on the
+   base revision's abstract. Regenerate it with make views and do not edit it.
+
+====================  =====  =========  =======  =====  ======================
+Port                  Width  Direction  Layer    Edge   Span along the edge
+====================  =====  =========  =======  =====  ======================
+``clk_core``          1      input      Metal3   west   38.64 um
+``rst_core_n``        1      input      Metal3   west   39.48 um
+``rst_fmt_n``         1      input      Metal3   west   40.32 um
+``clk_fmt``           1      input      Metal3   west   41.16 um
+``cor_side``          32     input      Metal3   west   708.12 to 788.76 um
+``cor_data``          64     input      Metal3   west   709.80 to 789.60 um
+``cor_ready``         1      output     Metal3   west   719.04 um
+``cor_valid``         1      input      Metal3   west   770.28 um
+``scan_out``          8      output     Metal2   south  57.60 to 64.32 um
+``scan_in``           8      input      Metal2   south  65.28 to 72.00 um
+``scan_en``           1      input      Metal2   south  277.44 um
+``scan_mode``         1      input      Metal2   south  278.40 um
+``fmt_index``         12     output     Metal3   east   688.80 to 779.52 um
+``fmt_last``          1      output     Metal3   east   716.52 um
+``fmt_data``          64     output     Metal3   east   717.36 to 780.36 um
+``fmt_valid``         1      output     Metal3   east   747.60 um
+``fmt_ready``         1      input      Metal3   east   748.44 um
+====================  =====  =========  =======  =====  ======================
+
+The bits of ``cor_data`` and ``cor_side`` are interleaved over the same
+stretch of the west edge, as are ``fmt_data`` and ``fmt_index`` on the east
+edge. ``stoat_img_pins.csv`` among the views gives every bit. Both clocks and
+both resets enter on the west edge, 39 to 41 um above the southwest corner and
+next to the chip's clock block. clk_fmt enters there although its own tree is
+at the east end of the block.
+
+The abstract obstructs Metal1 to TopMetal1 over the box of the block's
+shapes, which ends at y = 1,486.17 um. The top 10.7 um of the outline holds
+no metal of the block and is not obstructed, so your router may use it.
+
+The abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or
+``ANTENNADIFFAREA`` on its pins), so an antenna check of the chip in
+OpenROAD does not see the gates behind the block's inputs. Put an antenna
+diode (``sg13g2_antennanp``) beside each chip net that enters the block, and
+check antennas on the merged GDS.
 
 Supply
 ------
@@ -47,22 +88,41 @@ Supply
 The block's grid is Metal1 rails under the standard-cell rows, Metal5 stripes
 over the SRAMs that join their Metal4 supply pins, and TopMetal1 straps that
 run north-south across the whole block, alternating VDD and VSS. The TopMetal1
-straps are the block's supply pins. The chip must strap TopMetal2 east-west
-across the block and drop vias to every TopMetal1 strap of the same net where
-they cross.
+straps are the block's supply pins:
+
+======  ======  ========  ========  ===================================
+Net     Straps  Width     Pitch     Centres (x from the west edge)
+======  ======  ========  ========  ===================================
+VDD     44      2.2 um    50.4 um   31.20 to 2,198.40 um
+VSS     44      2.2 um    50.4 um   26.80 to 2,194.00 um
+======  ======  ========  ========  ===================================
+
+Each strap runs from y = 11.1 um to y = 1,485.8 um. You must strap TopMetal2
+east-west across the block and drop vias to every TopMetal1 strap of the same
+net where they cross.
 
 The block's sign-off assumes chip TopMetal2 straps at a pitch of 100 um for
-each net, VDD 25 um and VSS 75 um above the core's south edge, each feeding
-every TopMetal1 strap of its net that it crosses. The block's static IR drop
-limit of 3% of the supply on each rail is measured from those crossings, and
-the final layout drops 1.21 mV (0.10%) on VDD and 1.23 mV (0.10%) on VSS with
-the workload's activity (run signoff-02). The feed points are generated from
-the floorplan's straps with ``make feed-points``, so a change of the chip's
-strap pitch or offsets goes into ``scripts/feed_points.py`` and the points
-are generated again.
-Because drops add through the hierarchy, the chip's own grid down to the
-TopMetal2 straps must be budgeted separately, so that the sum stays within the
-chip's limit.
+each net, VDD 25 um and VSS 75 um above the core's south edge (at y =
+11.34 um). That gives 15 VDD straps (y = 36.34 to 1,436.34 um) and 14 VSS
+straps (y = 86.34 to 1,386.34 um), and 660 VDD and 616 VSS feed points, one
+at each crossing with a TopMetal1 strap of the same net. The block's static
+IR drop limit of 3% of the supply on each rail is measured from those
+crossings, and the layout drops 1.21 mV (0.10%) on VDD and 1.23 mV (0.10%)
+on VSS with the workload's activity (run signoff-02). The feed points are
+generated from the floorplan's straps with ``make feed-points``, so a change
+of the chip's strap pitch or offsets goes into ``scripts/feed_points.py`` and
+the points are generated again. Because drops add through the hierarchy, the
+chip's own grid down to the TopMetal2 straps must be budgeted separately, so
+that the sum stays within the chip's limit.
+
+Metal fill
+----------
+
+The block carries no metal fill. Its rows hold the kit's filler cells
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``), and its GDS has no shape on a fill
+datatype of any layer. The kit's density rules were not run on the block
+(run signoff-02), so you must fill the block's area with the chip and check
+density at the chip.
 
 Clocks and resets
 -----------------
@@ -74,9 +134,47 @@ clk_core    7.5 ns      40 ns        insertion delay at most 3.0 ns, skew at mos
 clk_fmt     10 ns       40 ns        asynchronous to clk_core
 ==========  ==========  ===========  ===========================================
 
+The block's clock tree starts at its clock pins, so your tree must allow for
+the block's insertion delay when it balances the block against the chip's own
+registers. The block's clock report gives the latest and earliest arrival at
+its register and SRAM clock pins, with extracted wires and the 5% OCV
+derates:
+
+======  ========  ========  ========  ========
+Corner  Clock     Latest    Earliest  Skew
+======  ========  ========  ========  ========
+slow    clk_core  2.943 ns  2.436 ns  0.507 ns
+typ     clk_core  1.980 ns  1.584 ns  0.396 ns
+fast    clk_core  1.361 ns  1.053 ns  0.308 ns
+slow    clk_fmt   1.516 ns  1.421 ns  0.096 ns
+typ     clk_fmt   1.037 ns  0.977 ns  0.059 ns
+fast    clk_fmt   0.716 ns  0.673 ns  0.043 ns
+======  ========  ========  ========  ========
+
+The clk_core figures and the slow clk_fmt figures are those of run
+signoff-02. The typical and fast clk_fmt figures come from the same script
+(``scripts/clock_report.tcl``), run again on the same layout and wires when
+its views were built.
+
+The Liberty models give the insertion delay to the chip's timing as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
+(rising edge, from the views of the same layout):
+
+======  ====================  ====================
+Corner  clk_core min / max    clk_fmt min / max
+======  ====================  ====================
+slow    2.267 / 2.750 ns      1.300 / 1.391 ns
+typ     1.476 / 1.854 ns      0.899 / 0.956 ns
+fast    0.984 / 1.277 ns      0.623 / 0.664 ns
+======  ====================  ====================
+
+These figures carry no OCV derate, and the maximum at the slow corner lies
+0.19 ns below the clock report's latest arrival. Where your tree allows for a
+fixed insertion delay, balance against the clock report's figures.
+
 Both resets are asynchronous, active low, and synchronized inside the block.
 Each must be held low for at least one period of its own clock. You can reset
-either domain alone: the interface description gives the outcome of each.
+either domain alone. The interface description gives the outcome of each.
 
 Port budgets
 ------------
@@ -106,9 +204,135 @@ Set ``scan_mode`` high for the whole test, and ``scan_en`` high to shift. In
 ``scan_mode`` the block's internal resets follow the reset pins. The SRAMs'
 built-in self-test pins are tied inactive inside the block.
 
+Revisions
+---------
+
+The base is the routed layout of the frozen RTL. ECO 1 and ECO 2 are scripts
+on the routed database, so they keep the base's outline, pins, power grid and
+clock tree, and each adds or moves at most 300 instances. ECO 2 is built on
+top of ECO 1.
+
+========  =========================  ===========================================  ======================
+Revision  Layout                     Function                                     Status bits 30 and 31
+========  =========================  ===========================================  ======================
+base      ``build/stoat_img``        engine rounds half up at every stage         reserved, 0
+ECO 1     ``build/stoat_img_eco1``   engine rounds half to even at every stage    reserved, 0
+ECO 2     ``build/stoat_img_eco2``   as ECO 1, plus sticky saturation flags       row pass (30),
+                                                                                  column pass (31)
+========  =========================  ===========================================  ======================
+
+Round half to even removes the brightness-temperature bias of round half up.
+Take ECO 2, the latest revision, unless the chip needs the base's rounding.
+In that case take the base, which has neither change. ECO 1 is delivered as
+the step between them and offers nothing that ECO 2 lacks. The three
+revisions are exchangeable at the chip without a change of floorplan, and
+``make views`` fails if an ECO's pins or supply straps differ from the base's.
+
 Views
 -----
 
-The hand-off views are built by ``make`` from one checkout: GDS, LEF abstract,
-Liberty timing model for each corner, the final netlist, SPEF for each corner,
-and the SDC for each mode.
+``make views`` builds the views of every revision into
+``build/views/REVISION/``, where REVISION is ``base``, ``eco1`` or ``eco2``.
+``make views-base``, ``make views-eco1`` and ``make views-eco2`` build one
+revision. Each builds the revision's layout first if that is out of date, and
+rebuilds the views only when the content of the layout files, the view
+scripts or the constraints changes. To build them from a layout elsewhere,
+set ``VIEWS_SOURCE_base`` (or ``_eco1``, ``_eco2``) to its directory and
+``VIEWS_DIR`` to another output folder. One revision took 6 to
+7 minutes on the base layout of run rebuild-01, one session at a time on 4
+threads. ``make -j`` runs the sessions side by side.
+
+=====================  ================================================  ================================================
+View                   File                                              Made by
+=====================  ================================================  ================================================
+Layout                 ``stoat_img.gds``                                 copy of the revision's ``6_final.gds``
+Abstract               ``stoat_img.lef``                                 ``write_abstract_lef -bloat_occupied_layers``
+Netlist                ``stoat_img.v``                                   ``write_verilog``, without supplies and fill
+Netlist with supplies  ``stoat_img_pg.v``                                ``write_verilog -include_pwr_gnd``, without fill
+Timing model           ``stoat_img_slow.lib``, ``_typ``, ``_fast``       ``write_timing_model``, one session a corner
+Parasitics             ``stoat_img_slow.spef``, ``_typ``, ``_fast``      copy of the revision's extracted wires
+Constraints            ``stoat_img.func.sdc``, ``stoat_img.shift.sdc``   ``write_sdc`` of the mode on the routed block
+Pin list               ``stoat_img_pins.csv``                            read from the abstract (generated)
+=====================  ================================================  ================================================
+
+Each model is a library ``stoat_img_CORNER`` holding the cell ``stoat_img``.
+The corners are those of the block's sign-off:
+
+======  ====================================  ======================  =====================
+Corner  Standard cells                        SRAMs                   Extracted capacitance
+======  ====================================  ======================  =====================
+slow    ``sg13g2_stdcell_slow_1p08V_125C``    ``slow_1p08V_125C``     nominal rules x 1.12
+typ     ``sg13g2_stdcell_typ_1p20V_25C``      ``typ_1p20V_25C``       nominal rules
+fast    ``sg13g2_stdcell_fast_1p32V_m40C``    ``fast_1p32V_m55C``     nominal rules x 0.88
+======  ====================================  ======================  =====================
+
+The kit's fast SRAM view is characterized at -55 C, against -40 C for the
+cells.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` fails unless every check below passes. The results are those
+of the base layout of run rebuild-01.
+
+====================================================  ===============================================
+Check                                                 Result
+====================================================  ===============================================
+Abstract reads back into OpenROAD                     size 2,244.96 x 1,496.88 um, equal to the die
+Abstract pins equal the ports (name, direction, use)  201 pins for 201 ports
+Every signal pin lies on an edge                      199 pins on the west, south and east edges
+Metal1 to Metal5 obstructed, TopMetal2 free           obstructions on Metal1 to TopMetal1
+SDC holds plain SDC commands only                     func 615 statements, shift 606
+SDC alone times the project's endpoints, func         15,857 setup and 15,837 hold endpoints
+SDC alone times the project's endpoints, shift        11,805 setup and 11,791 hold endpoints
+SDC alone gives the project's slow slack, func        -0.064 ns setup and +0.121 ns hold
+SDC alone gives the project's slow slack, shift       +5.657 ns setup and +0.121 ns hold
+Each model has a pin for each signal port             199 pins at each corner
+Clock-to-output falls from slow to typical to fast    see below
+Every ECO has the base's pins and supply straps       not run, no ECO layout yet
+====================================================  ===============================================
+
+An SDC that holds plain SDC commands has no variable, ``source``, procedure
+or other Tcl, and every value is written out. The SDC alone is read into a
+fresh OpenSTA with the slow Liberty and the netlist, without the project's
+scripts, and no endpoint is left unconstrained. The worst slack is then taken
+with the slow corner's wires.
+
+The models' clock-to-output with a 20 fF load and propagated clocks:
+
+======  ===========================  ===========================
+Corner  clk_core to ``cor_ready``    clk_fmt to ``fmt_valid``
+======  ===========================  ===========================
+slow    3.680 ns                     2.732 ns
+typ     2.359 ns                     1.765 ns
+fast    1.572 ns                     1.127 ns
+======  ===========================  ===========================
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model was written with only its own corner and that corner's wires
+loaded, from the functional constraints with the clock ports' driving cells
+left out. A driving cell on a clock port is counted into every arc (53 ps at
+the slow corner).
+
+The models carry no OCV derate, because ``write_timing_model`` leaves the
+constraints' derates out (a slow model written without them is identical).
+Apply your own derates to the block's arcs. With the block's 5% late derate,
+the slow model gives the flat block's clock-to-output to within 2 ps at 20 fF
+(``fmt_valid`` 2.732 x 1.05 = 2.869 ns against 2.870 ns from the netlist with
+its extracted wires, ``cor_ready`` 3.864 ns against 3.866 ns). Note that each
+output pin carries a capacitance in the models (36.6 fF on ``fmt_valid`` at
+the slow corner), which is added to your load and is part of that agreement.
+The input arcs and the fast and typical corners were not compared with flat
+timing.
+
+Time the models with propagated clocks. With ideal clocks and several corners
+in one session, OpenSTA takes the first corner's clock tree path off every
+corner's clock-to-output (the fast ``fmt_valid`` arc then reads -0.26 ns).
+
+The written constraints count the port budgets from the clock pin of one
+register, which they name with ``-reference_pin``: the register nearest the
+mean clock arrival on that revision's layout. They therefore apply only to the
+netlist of the same revision. The functional constraints hold ``scan_en``
+and ``scan_mode`` low by case analysis, as the block's sign-off does.
