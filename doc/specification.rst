@@ -456,7 +456,10 @@ Channels P and Q are 240 um high and the middle band 519 um. Banks 0 to 3
 each channel completes the first read-mux level of its own half and sends
 only two words to the spine. Each channel holds the DOUT capture registers,
 the first read-mux level, the 2:1 write muxes and the hold delay cells of its
-four banks. Every macro has a halo of 10 um. The engine fills
+four banks. Each capture register stands in one of the two rows next to its
+SRAM's pin edge, straight across from its pin, so that every read net is one
+short wire. It is moved there after global placement, with any buffer that the
+placer put in the read net taken out. Every macro has a halo of 10 um. The engine fills
 the spine and the centre of the middle band, where it meets both channels.
 The sequencer, configuration and status logic sit in the west half of the
 middle band, and the output stage and FIFO in its east half next to the
@@ -483,9 +486,12 @@ A placed trunk of buffers, routed on Metal4 and Metal5 at double width and
 spacing, runs from the corner to the centre of the bank field and splits into
 taps for channel P, channel Q, the spine, the middle band and the west strip.
 The tree builder makes the leaves below the taps, at most 8 sinks a leaf
-(IHP's fanout limit binds clock nets too). The SRAM clock pins are balanced
-with the register leaves. clk_fmt has a short tree at the east end of the
-middle band.
+(IHP's fanout limit binds clock nets too). The SRAM clock pins have a tap of
+their own on the trunk's centre, ahead of every balance delay, and a leaf
+each. Each SRAM is then delayed, in steps of one buffer, until it is clocked
+at least 0.05 ns and at most one step before the earliest register that
+captures its outputs, so that no read loses time to its own clock. clk_fmt has
+a short tree at the east end of the middle band.
 
 The read path sets the budget. With no clock lead on the SRAMs it keeps
 about 1.5 ns at the slow corner, by this estimate from the slow-corner
@@ -507,6 +513,15 @@ be at most 3.0 ns and skew (the latest less the earliest arrival over the same
 pins) at most 0.6 ns, at every corner. The sign-off tool reports the mean
 register arrival and leaves macro pins out, so the project's clock script
 measures both figures.
+
+The clock script reads the project's own extraction, so each figure must stay
+under its limit by at least the largest difference between that extraction
+and the sign-off tool's. On the layout of run signoff-02, read once with each,
+the script gave the same insertion delay at the slow and typical corners
+(2.943 and 1.980 ns) and 0.055 ns more with the sign-off tool's parasitics at
+the fast corner (1.416 against 1.361 ns). The margin is therefore 0.06 ns: the
+slow-corner insertion delay must be at most 2.94 ns by the project's
+extraction.
 
 Power grid
 ----------

@@ -265,7 +265,7 @@ def check_layers(block, setup_path):
         wire = net.getWire()
         if wire is None or net.isSpecial():
             continue
-        layers = {box.getTechLayer().getName() for box in wire.getGeometry() if box.getTechLayer()}
+        layers = wire_layers(wire)
         if layers - set(ROUTING_LAYERS):
             above.append(f"net {net.getName()}")
     report("signals on Metal1 to Metal5", not above, f"above Metal5: {', '.join(above[:6]) or 'none'}")
@@ -284,15 +284,50 @@ def check_layers(block, setup_path):
     report(f"nothing on {CHIP_LAYER}", chip_shapes == 0, f"{chip_shapes} supply shapes on {CHIP_LAYER}")
 
 
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None:
+            layers.add(layer.getName())
+        operation = decoder.next()
+    return layers
+
+
 def check_placement(block):
     unplaced = [i.getName() for i in block.getInsts() if not i.isPlaced()]
     report("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
 
 
+def check_placed(placed, setup_path, title):
+    print(title, flush=True)
+    check_outline(placed)
+    banks, tables = check_macros(placed)
+    check_orientation(placed, banks, tables)
+    check_halos(placed, "after placement")
+    check_pins(placed)
+    check_layers(placed, setup_path)
+    check_scan(placed, "after placement")
+    check_placement(placed)
+
+
 def main():
     if len(sys.argv) < 2:
         print("usage: check_floorplan.py BUILD_DIR [SETUP_TCL]")
+        print("       check_floorplan.py --final DATABASE.odb [SETUP_TCL]")
         sys.exit(2)
+    if sys.argv[1] == "--final":
+        if len(sys.argv) < 3:
+            print("usage: check_floorplan.py --final DATABASE.odb [SETUP_TCL]")
+            sys.exit(2)
+        setup_path = sys.argv[3] if len(sys.argv) > 3 else "flow/stoat_img/setup.tcl"
+        final = load(sys.argv[2])
+        if final is not None:
+            check_placed(final, setup_path, "routed design")
+        finish()
     build_dir = sys.argv[1]
     setup_path = sys.argv[2] if len(sys.argv) > 2 else "flow/stoat_img/setup.tcl"
 
@@ -306,20 +341,16 @@ def main():
 
     placed = load(os.path.join(build_dir, "3_place.odb"))
     if placed is not None:
-        print("placed design", flush=True)
-        check_outline(placed)
-        banks, tables = check_macros(placed)
-        check_orientation(placed, banks, tables)
-        check_halos(placed, "after placement")
-        check_pins(placed)
-        check_layers(placed, setup_path)
-        check_scan(placed, "after placement")
-        check_placement(placed)
+        check_placed(placed, setup_path, "placed design")
+    finish()
 
+
+def finish():
     if failures:
         print(f"floorplan check: {len(failures)} failed: {', '.join(failures)}", flush=True)
         sys.exit(1)
     print("floorplan check: all passed", flush=True)
+    sys.exit(0)
 
 
 main()

@@ -20,7 +20,7 @@ global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
 # the two rows next to the SRAM's pin edge, straight across from the pin, so
 # that each read net is one short wire ahead of the repair. This follows global
 # placement, because registers fixed at the pins before it drew the read logic
-# into the channels and cost the engine 0.7 ns of slack (run place-04).
+# into the channels and cost the engine 0.7 ns of slack (run place-05).
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set site [[lindex [$block getRows] 0] getSite]
