@@ -582,6 +582,10 @@ proc clock_leaves {clock} {
 # Every leaf whose earliest sink lies more than the window below the latest sink
 # of its clock takes buffers ahead of its driver, as many as keep its own latest
 # sink at or below that.
+# The latest sink of the first round stays the target, and a leaf's own latest
+# counts every sink below its net, since a net that drives registers can also
+# drive the split buffers of other leaves. Chasing a latest sink that the
+# rerouting had moved doubled the delayed leaves from one round to the next.
 set leaf_window 0.3
 for {set round 0} {$round < 3} {incr round} {
   set changes {}
@@ -590,16 +594,20 @@ for {set round 0} {$round < 3} {incr round} {
     set ranges [lmap leaf $leaves {arrival_range [lindex $leaf 1]}]
     set latest [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
     set earliest [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
-    set last_leaf [lindex $leaves [lsearch -real -index 1 $ranges $latest] 0]
-    puts [format "clock: %s leaves %d, earliest %.3f ns, latest %.3f ns behind %s" $clock [llength $leaves] \
-      $earliest $latest [[$last_leaf getInst] getName]]
+    if {$round == 0} {
+      set target($clock) $latest
+    }
+    puts [format "clock: %s leaves %d, earliest %.3f ns, latest %.3f ns, target %.3f ns" $clock \
+      [llength $leaves] $earliest $latest $target($clock)]
     foreach leaf $leaves range $ranges {
-      lassign $range first last
-      if {$first >= $latest - $leaf_window} {
+      set first [lindex $range 0]
+      if {$first >= $target($clock) - $leaf_window} {
         continue
       }
-      set count [expr {min(int(($latest - $last) / $delay_step), \
-        int(ceil(($latest - $leaf_window - $first) / $delay_step)))}]
+      set net [[sta::sta_to_db_pin [lindex $leaf 1 0]] getNet]
+      set last [lindex [arrival_range [clock_pins_below $net]] 1]
+      set count [expr {min(int(($target($clock) - $last) / $delay_step), \
+        int(ceil(($target($clock) - $leaf_window - $first) / $delay_step)))}]
       if {$count > 0} {
         lappend changes [list [lindex $leaf 0] $count]
       }
