@@ -584,8 +584,8 @@ proc clock_leaves {clock} {
 # sink at or below that.
 # The latest sink of the first round stays the target, and a leaf's own latest
 # counts every sink below its net, since a net that drives registers can also
-# drive the split buffers of other leaves. Chasing a latest sink that the
-# rerouting had moved doubled the delayed leaves from one round to the next.
+# drive the buffers of other leaves. A leaf above or below one that a round has
+# delayed waits for the next round, so that no sink takes both delays at once.
 set leaf_window 0.3
 for {set round 0} {$round < 3} {incr round} {
   set changes {}
@@ -599,17 +599,32 @@ for {set round 0} {$round < 3} {incr round} {
     }
     puts [format "clock: %s leaves %d, earliest %.3f ns, latest %.3f ns, target %.3f ns" $clock \
       [llength $leaves] $earliest $latest $target($clock)]
+    set moved_pins [dict create]
     foreach leaf $leaves range $ranges {
       set first [lindex $range 0]
       if {$first >= $target($clock) - $leaf_window} {
         continue
       }
       set net [[sta::sta_to_db_pin [lindex $leaf 1 0]] getNet]
-      set last [lindex [arrival_range [clock_pins_below $net]] 1]
+      set below [clock_pins_below $net]
+      set nested 0
+      foreach pin $below {
+        if {[dict exists $moved_pins [get_full_name $pin]]} {
+          set nested 1
+          break
+        }
+      }
+      if {$nested} {
+        continue
+      }
+      set last [lindex [arrival_range $below] 1]
       set count [expr {min(int(($target($clock) - $last) / $delay_step), \
         int(ceil(($target($clock) - $leaf_window - $first) / $delay_step)))}]
       if {$count > 0} {
         lappend changes [list [lindex $leaf 0] $count]
+        foreach pin $below {
+          dict set moved_pins [get_full_name $pin] 1
+        }
       }
     }
   }
