@@ -514,14 +514,16 @@ pins) at most 0.6 ns, at every corner. The sign-off tool reports the mean
 register arrival and leaves macro pins out, so the project's clock script
 measures both figures.
 
-The clock script reads the project's own extraction, so each figure must stay
-under its limit by at least the largest difference between that extraction
-and the sign-off tool's. On the layout of run signoff-02, read once with each,
-the script gave the same insertion delay at the slow and typical corners
-(2.943 and 1.980 ns) and 0.055 ns more with the sign-off tool's parasitics at
-the fast corner (1.416 against 1.361 ns). The margin is therefore 0.06 ns: the
-slow-corner insertion delay must be at most 2.94 ns by the project's
-extraction.
+The clock script reads the project's own extraction and takes every arrival
+late, with the 5% OCV derate of the constraints, so its insertion delay stands
+about 0.14 ns above the nominal arrival at the slow corner. That derate is the
+margin under the 3.0 ns limit. It covers the difference between the project's
+extraction and the sign-off tool's, which on the layout of run signoff-02,
+read once with each, was nil at the slow and typical corners (2.943 and
+1.980 ns with both) and 0.055 ns at the fast corner (1.416 against 1.361 ns),
+where the insertion delay is 1.6 ns below the limit. The routed ECO stage aims
+at 2.95 ns and a skew of 0.5 ns, so that the last rounds of repair, which
+reroute some clock nets, keep the figures under their limits.
 
 Power grid
 ----------

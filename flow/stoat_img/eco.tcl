@@ -118,18 +118,126 @@ proc undelay_leaf {name} {
   return 1
 }
 
+# Return the clk_core sinks that count for insertion delay and skew
+# Registers and SRAM clock pins count, clock gates do not.
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Return the earliest slow-corner clock arrival at the registers that capture an SRAM's output
+proc capture_arrival {sram} {
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set times {}
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend times [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [expr {[llength $times] > 0 ? [tcl::mathfunc::min {*}$times] : 1e30}]
+}
+
+# Bring the clock into its limits on the extracted wires
+# The tree stage balanced on estimated wires, and its spread grows once the
+# wires are extracted. A leaf whose latest sink lies over the insertion target
+# gives back a delay buffer of the tree where it has one. A leaf whose earliest
+# register lies more than the window below the latest sink takes delay buffers
+# ahead of its driver, and an SRAM below the window takes them at its clock
+# pin, but never past its own capture registers.
+set delay_buffer sg13g2_buf_2
+set skew_step 0.13
+set skew_count 0
+set insertion_target 2.95
+set clock_window 0.5
+set early 0
+set late 0
+dict for {name pins} [clock_leaves] {
+  lassign [arrival_range $pins] first last
+  if {$last > $insertion_target && [undelay_leaf $name]} {
+    incr late
+  }
+}
+set latest [lindex [arrival_range [clock_sinks]] 1]
+dict for {name pins} [clock_leaves] {
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set pure 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::scan_flop} {
+      set pure 0
+    }
+  }
+  lassign [arrival_range $pins] first last
+  if {!$pure || $first >= $latest - $clock_window} {
+    continue
+  }
+  set count [expr {min(int(($latest - $last) / $skew_step), int(ceil(($latest - $clock_window - $first) / $skew_step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    delay_leaf $name
+  }
+  if {$count > 0} {
+    incr early
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/A_CLK]
+  set arrival [get_property $pin arrival_max_rise]
+  set count [expr {min(int(ceil(($latest - $clock_window - $arrival) / $skew_step)), \
+    int(floor(([capture_arrival $inst] - $arrival) / $skew_step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer eco_delay_$skew_count
+    lassign [centre [$inst findITerm A_CLK]] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm A_CLK] getNet] setSigType CLOCK
+    incr skew_count
+  }
+  if {$count > 0} {
+    puts [format "eco: %s clock %.3f ns, %d delay buffers" [$inst getName] $arrival $count]
+    incr early
+  }
+}
+lassign [arrival_range [clock_sinks]] first latest
+puts [format "eco: %d late leaves sped up, %d early leaves and SRAMs delayed, clk_core sinks %.3f to %.3f ns" \
+  $late $early $first $latest]
+
 # Skew the clk_core leaves for setup on the extracted wires
 # A leaf whose flops capture failing paths takes a delay buffer when the paths
 # that they launch can spare it, and one whose flops launch failing paths loses
 # a delay buffer of the tree when the paths that they capture can spare it.
 # Every sink stays within the skew window and no later than the latest sink, so
 # the tree keeps its insertion delay, and the rounder keeps its reserve.
-set delay_buffer sg13g2_buf_2
-set skew_step 0.13
 set skew_margin 0.05
 set skew_window 0.55
 set rounder_reserve 0.80
-set skew_count 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [arrival_range [all_registers -clock clk_core -clock_pins]] core_first core_latest
   set moved 0
