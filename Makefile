@@ -156,27 +156,51 @@ finish: $(BUILD_DIR)/6_final.gds
 feed-points: $(BUILD_DIR)/2_floorplan.odb
 	openroad -python -no_splash scripts/feed_points.py $< signoff/$(DESIGN).power.toml
 
-# Sign-off of the final layout and the project's own checks
+# Sign-off of every revision and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
-CLOCK_SPEF := $(BUILD_DIR)/6_final
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release runs
+# the release bars.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD_DIR)/6_final.gds
+SIGNOFF_REVISIONS := base eco1 eco2
+SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_eco1 := signoff/$(DESIGN)_eco1.toml
+SIGNOFF_CONFIG_eco2 := signoff/$(DESIGN)_eco2.toml
+SIGNOFF_BUILD_base := $(BUILD_DIR)
+SIGNOFF_BUILD_eco1 := build/$(DESIGN)_eco1
+SIGNOFF_BUILD_eco2 := build/$(DESIGN)_eco2
+signoff: $(BUILD_DIR)/6_final.gds eco1-layout eco2-layout eco1-src eco2-src \
+  build/$(DESIGN)_eco1/design.json build/$(DESIGN)_eco2/design.json views
 	@failed=""; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	echo "signoff: scan shift on $(BUILD_DIR)/6_final.v"; \
-	scripts/scan_shift.sh $(BUILD_DIR)/6_final.v || failed="$$failed scan-shift"; \
-	echo "signoff: clock report on $(BUILD_DIR)/6_final.odb"; \
-	CLOCK_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SPEF_SLOW=$(CLOCK_SPEF)_slow.spef CLOCK_SPEF_TYP=$(CLOCK_SPEF)_typ.spef \
-	  CLOCK_SPEF_FAST=$(CLOCK_SPEF)_fast.spef $(OPENROAD) -threads 4 scripts/clock_report.tcl \
-	  || failed="$$failed clock-report"; \
-	echo "signoff: four-state check of the RTL"; \
-	scripts/xcheck.sh || failed="$$failed xcheck"; \
-	echo "signoff: floorplan and scan rules"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  case $$revision in \
+	    base) config=$(SIGNOFF_CONFIG_base); build=$(SIGNOFF_BUILD_base) ;; \
+	    eco1) config=$(SIGNOFF_CONFIG_eco1); build=$(SIGNOFF_BUILD_eco1) ;; \
+	    eco2) config=$(SIGNOFF_CONFIG_eco2); build=$(SIGNOFF_BUILD_eco2) ;; \
+	  esac; \
+	  echo "signoff: signoff run $$config"; \
+	  signoff run $$config -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$revision:signoff"; \
+	  echo "signoff: scan shift on $$build/6_final.v"; \
+	  scripts/scan_shift.sh $$build/6_final.v || failed="$$failed $$revision:scan-shift"; \
+	  echo "signoff: clock report on $$build/6_final.odb"; \
+	  CLOCK_ODB=$$build/6_final.odb CLOCK_SPEF_SLOW=$$build/6_final_slow.spef CLOCK_SPEF_TYP=$$build/6_final_typ.spef \
+	    CLOCK_SPEF_FAST=$$build/6_final_fast.spef \
+	    $(OPENROAD) -threads 4 scripts/clock_report.tcl || failed="$$failed $$revision:clock-report"; \
+	  echo "signoff: four-state check of the $$revision netlist"; \
+	  scripts/xcheck.sh --netlist $$build/6_final.v || failed="$$failed $$revision:xcheck-netlist"; \
+	  echo "signoff: floorplan and scan rules on the $$revision layout"; \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py --final $$build/6_final.odb \
+	    || failed="$$failed $$revision:check-floorplan"; \
+	done; \
+	echo "signoff: four-state check of the RTL of each revision"; \
+	scripts/xcheck.sh || failed="$$failed base:xcheck"; \
+	for revision in eco1 eco2; do \
+	  scripts/xcheck.sh $$(for file in build/$(DESIGN)_$$revision/src/rtl/*.sv; do echo --replace $$file; done) \
+	    || failed="$$failed $$revision:xcheck"; \
+	done; \
+	echo "signoff: floorplan and scan rules of the base stages"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed base:check-floorplan-stages"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the project's own checks passed; only SIGNOFF PASS above signs the design off"
+	echo "signoff: the project's own checks passed; only SIGNOFF PASS above signs a revision off"
 
 # Layout picture
 images: $(BUILD_DIR)/3_place.odb

@@ -16,7 +16,7 @@ case "$input" in
     exit 0 ;;
 esac
 name=$(basename "$input")
-build=build/scan_shift/${name%.*}
+build=build/scan_shift/$(basename "$(dirname "$input")")_${name%.*}
 mkdir -p "$build"
 
 # Check tools and views
