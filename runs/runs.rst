@@ -27,4 +27,7 @@ eco-02      a87a6da  ECO round 2   -0.037    -0.053    0.076      --        0   
 eco-03      --       repeaters     --        --        --         --        --     --         :doc:`eco-03` (open nets, no figure)
 rebuild-01  7075f31  rebuild       -0.064    -0.191    -0.005     0         0      892,336    :doc:`rebuild-01`
 signoff-02  908c39f  sign-off      -0.064    -0.191    0.020      --        0      892,336    :doc:`signoff-02`
+place-05    969d008  placement     -0.072    -0.396    --         0         --     780,745    :doc:`place-05`
+cts-02      b49ccfc  clock tree    -0.852    -35.278   0.031      --        --     877,137    :doc:`cts-02`
+groute-02   b49ccfc  global route  -0.801    -30.083   0.040      0         --     885,776    :doc:`cts-02`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

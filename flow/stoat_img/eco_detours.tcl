@@ -78,6 +78,112 @@ proc flop_slack {clock_pins pin_names} {
   return $worst
 }
 
+# Return the register and SRAM clock pins below a clock net, through buffers and gates
+proc clock_pins_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the clk_core sinks that count for insertion delay and skew
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Pull the latest clock sinks down to the insertion target
+# The tree stage balanced on estimated wires, and on extracted wires its latest
+# sinks lie beyond the target. Starting from the latest sink, the first delay
+# buffer of the tree above it is taken out, where every sink below that buffer
+# then stays within the window of the target, and the next latest sink follows.
+set insertion_target 2.95
+set delay_step 0.13
+set clock_window 0.5
+set removed_delays {}
+for {set round 0} {$round < 40} {incr round} {
+  set sinks [clock_sinks]
+  set times [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  set order [lsort -real -decreasing -indices $times]
+  set done 1
+  foreach index $order {
+    if {[lindex $times $index] <= $insertion_target} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin [lindex $sinks $index]]
+    set found 0
+    while {!$found} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      if {[regexp {^(clock|eco)_delay_} [$inst getName]] && [llength [[$driver getNet] getITerms]] == 2} {
+        set below [clock_pins_below [$driver getNet]]
+        set first [lindex [arrival_range $below] 0]
+        if {$first - $delay_step >= $insertion_target - $clock_window} {
+          set net [$driver getNet]
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              set load $other
+            }
+          }
+          set source [$input getNet]
+          lappend removed_delays [$inst getName]
+          $load disconnect
+          $load connect $source
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          set found 1
+          set done 0
+          break
+        }
+      }
+      set iterm $input
+    }
+    if {$found} {
+      break
+    }
+  }
+  if {$done} {
+    break
+  }
+}
+lassign [arrival_range [clock_sinks]] first latest
+puts [format "eco: %d tree delay buffers taken out, clk_core sinks %.3f to %.3f ns" [llength $removed_delays] $first $latest]
+
 # Delay the clk_core leaves whose flops capture failing paths
 # Each such leaf takes one delay buffer a round, while the paths that its flops
 # launch can spare it and its latest sink stays at or below the latest sink of
