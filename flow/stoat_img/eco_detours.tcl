@@ -143,11 +143,11 @@ for {set round 0} {$round < 40} {incr round} {
         break
       }
       set inst [$driver getInst]
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        set input [$inst findITerm CLK]
+      set clock_input [$inst findITerm A]
+      if {$clock_input eq "NULL"} {
+        set clock_input [$inst findITerm CLK]
       }
-      if {$input eq "NULL"} {
+      if {$clock_input eq "NULL"} {
         break
       }
       if {[regexp {^(clock|eco)_delay_} [$inst getName]] && [llength [[$driver getNet] getITerms]] == 2} {
@@ -160,7 +160,7 @@ for {set round 0} {$round < 40} {incr round} {
               set load $other
             }
           }
-          set source [$input getNet]
+          set source [$clock_input getNet]
           lappend removed_delays [$inst getName]
           $load disconnect
           $load connect $source
@@ -171,7 +171,7 @@ for {set round 0} {$round < 40} {incr round} {
           break
         }
       }
-      set iterm $input
+      set iterm $clock_input
     }
     if {$found} {
       break
@@ -221,12 +221,12 @@ for {set round 0} {$round < 3} {incr round} {
     set rounder [get_property [find_timing_paths -path_delay max \
       -to [get_pins {u_engine.result_a_q*/D u_engine.result_b_q*/D}]] slack]
     if {$rounder < $rounder_reserve} {
-      set input [$inst findITerm A]
-      set net [$input getNet]
+      set leaf_input [$inst findITerm A]
+      set net [$leaf_input getNet]
       set delay [$block findInst $buffer]
       set source [[$delay findITerm A] getNet]
-      $input disconnect
-      $input connect $source
+      $leaf_input disconnect
+      $leaf_input connect $source
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $net
       continue
