@@ -30,4 +30,9 @@ signoff-02  908c39f  sign-off      -0.064    -0.191    0.020      --        0   
 place-05    969d008  placement     -0.072    -0.396    --         0         --     780,745    :doc:`place-05`
 cts-02      b49ccfc  clock tree    -0.852    -35.278   0.031      --        --     877,137    :doc:`cts-02`
 groute-02   b49ccfc  global route  -0.801    -30.083   0.040      0         --     885,776    :doc:`cts-02`
+route-02    b49ccfc  detail route  -0.648    -11.879   -0.042     0         0      885,863    :doc:`rebuild-02`
+eco-04      d649dda  ECO round 1   -0.049    -0.088    0.024      --        0      897,085    :doc:`rebuild-02`
+eco-05      d649dda  ECO round 2   -0.063    -0.170    0.079      --        0      897,983    :doc:`rebuild-02`
+rebuild-02  f06b2e7  rebuild       -0.143    -0.341    0.078      0         0      899,162    :doc:`rebuild-02`
+signoff-03  f06b2e7  sign-off      -0.143    -0.341    HOLD      --        DRCX      899,162    :doc:`signoff-03`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================
