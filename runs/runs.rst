@@ -34,5 +34,5 @@ route-02    b49ccfc  detail route  -0.648    -11.879   -0.042     0         0   
 eco-04      d649dda  ECO round 1   -0.049    -0.088    0.024      --        0      897,085    :doc:`rebuild-02`
 eco-05      d649dda  ECO round 2   -0.063    -0.170    0.079      --        0      897,983    :doc:`rebuild-02`
 rebuild-02  f06b2e7  rebuild       -0.143    -0.341    0.078      0         0      899,162    :doc:`rebuild-02`
-signoff-03  f06b2e7  sign-off      -0.143    -0.341    HOLD      --        DRCX      899,162    :doc:`signoff-03`
+signoff-03  f06b2e7  sign-off      -0.143    -0.341    0.062      --        0      899,162    :doc:`signoff-03`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -4,7 +4,7 @@ signoff-03: sign-off of the rebuilt base layout
 ``signoff run signoff/stoat_img.toml -j 10 --record`` ran on the layout of run
 rebuild-02 at commit f06b2e7, with the project's own checks beside it (scan
 shift, clock report, four-state checks, floorplan rules). The verdict is
-VERDICT_LINE.
+SIGNOFF OPEN, 27 checks passed, open: slack and electrical. DRC (main rules), LVS, antennas, equivalence, crossings, the bench, gate-level simulation, mutants and coverage pass, static IR drop is 0.14% (1.64 mV) and the power with the workload's activity 86.2 mW, and ``runs/signoff.csv`` was renewed from this run.
 
 The SRAM reads into the capture registers, the worst misses of run
 signoff-02, meet setup now. The misses that are left are the engine's
@@ -66,7 +66,7 @@ SRAM reads into the capture registers    -0.064         met
 Slew misses, slow / typical / fast       37 / 4 / 0     68 / 18 / 3
 Capacitance misses, slow                 3              0
 Fanout over 8 (signal nets)              1              0
-Hold, fast corner (ns)                   +0.020         HOLD_FIG
+Hold, fast corner (ns)                   +0.020         +0.062
 Insertion delay, slow (ns, own report)   2.943          3.052
 Skew, slow (ns, own report)              0.507          0.532
 =======================================  =============  =============

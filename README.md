@@ -30,12 +30,12 @@ tried them on the layout of run rebuild-01.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core setup, slow corner | slack >= 0 at 7.5 ns | -0.143 ns (9 of 11,722 endpoints, TNS -0.341 ns; engine butterfly and multiplier paths; the SRAM reads meet it) | signoff-03 |
-| Hold, every corner | slack >= 0 | HOLD_LINE | signoff-03 |
+| Hold, every corner | slack >= 0 | +0.212 ns slow, +0.124 ns typical, +0.062 ns fast | signoff-03 |
 | Slew, capacitance, fanout | Liberty's and the SDC's | 68 pins over 1.0 ns slew at the slow corner (worst 1.579 ns), 18 at the typical and 3 at the fast corner, among them SRAM data inputs over their own limits; no capacitance or fanout miss on signal nets (listed); one clock leaf carries 6 registers and 7 antenna diodes, 13 pins (own clock report) | signoff-03 |
 | clk_core insertion delay | <= 3.0 ns | 3.052 ns slow (missed), 2.055 typical, 1.400 fast | rebuild-02 |
 | clk_core skew | <= 0.6 ns | 0.532 ns slow, 0.443 typical, 0.332 fast | rebuild-02 |
-| Static IR drop per rail | <= 3% | IR_LINE | signoff-03 |
-| DRC, LVS, antennas | clean | DRC_LINE | signoff-03 |
+| Static IR drop per rail | <= 3% | 0.14% worst (1.64 mV), fed at the chip straps of the integration notes | signoff-03 |
+| DRC, LVS, antennas | clean | DRC (main rules), LVS and antennas pass; the kit's extra DRC rules and the density rules were not run (no metal fill) | signoff-03 |
 | Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04 |
 | Starting utilization | 46% | 46.09% (700,700 um2 of cells with scan flops and 801,699 um2 of SRAMs over 3,259,987 um2) | place-04 |
 | Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload`, signoff-03 |
