@@ -128,7 +128,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
 
 # Repeaters half way along detoured nets
 $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
-	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_detours.tcl $(FLOW_DIR)/stoat_img/route_points.py $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_detours.tcl $(FLOW_DIR)/stoat_img/clock_steps.tcl $(FLOW_DIR)/stoat_img/route_points.py $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_4_eco.stamp
 	$(call run_stage,5_4_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_detours.tcl)

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/stoat_img/setup.tcl
 source $::env(FLOW_DIR)/stoat_img/extract.tcl
+source $::env(FLOW_DIR)/stoat_img/clock_steps.tcl
 
 set input 5_3_eco
 set stage 5_4_eco
@@ -117,6 +118,10 @@ proc clock_sinks {} {
   return $sinks
 }
 
+# Restructure the clock where its wires call for it
+split_clock_centre
+split_diode_leaves 8
+
 # Pull the latest clock sinks down to the insertion target
 # The tree stage balanced on estimated wires, and on extracted wires its latest
 # sinks lie beyond the target. Starting from the latest sink, the first delay
@@ -184,15 +189,21 @@ for {set round 0} {$round < 40} {incr round} {
 lassign [arrival_range [clock_sinks]] first latest
 puts [format "eco: %d tree delay buffers taken out, clk_core sinks %.3f to %.3f ns" [llength $removed_delays] $first $latest]
 
-# Delay the clk_core leaves whose flops capture failing paths
-# Each such leaf takes one delay buffer a round, while the paths that its flops
-# launch can spare it and its latest sink stays at or below the latest sink of
-# the tree, and the rounder keeps its reserve. The extracted wires are still
-# whole here, before any repeater splits a net.
+# Skew the clk_core leaves for setup
+# A leaf whose flops capture failing paths takes one delay buffer a round,
+# while the paths that its flops launch can spare it and its latest sink stays
+# at or below the latest sink of the tree, and the rounder keeps its reserve.
+# A leaf whose flops launch failing paths gives back the delay buffer right
+# above it, while the paths that they capture can spare it and its earliest
+# sink stays within the skew window. The routed ECO rounds delay early leaves
+# by their arrival alone, and on rebuild-02 one such buffer sat on the launch
+# leaf of the worst path (pick_q[6] to y_im_q[69], -0.143 ns). The extracted
+# wires are still whole here, before any repeater splits a net.
 set delay_buffer sg13g2_buf_2
 set skew_step 0.13
 set skew_margin 0.05
 set rounder_reserve 0.80
+set skew_window 0.55
 set skew_count 0
 for {set round 0} {$round < 3} {incr round} {
   set core_latest [lindex [arrival_range [all_registers -clock clk_core -clock_pins]] 1]
@@ -208,14 +219,31 @@ for {set round 0} {$round < 3} {incr round} {
     set last [lindex [arrival_range $pins] 1]
     set capture [flop_slack $pins D]
     set launch [flop_slack $pins {Q Q_N}]
+    set first [lindex [arrival_range $pins] 0]
+    set inst [$block findInst $name]
+    if {$launch < 0 && $capture > $skew_step + $skew_margin && $first - $skew_step >= $core_latest - $skew_window} {
+      # The leaf's flops launch a failing path: take out the delay buffer
+      # right above the leaf driver, if it has one and drives nothing else.
+      set leaf_input [$inst findITerm A]
+      set net [$leaf_input getNet]
+      set delay [[$net getFirstOutput] getInst]
+      if {[regexp {^(clock_delay|eco_delay|eco_late)_} [$delay getName]] && [llength [$net getITerms]] == 2} {
+        set source [[$delay findITerm A] getNet]
+        $leaf_input disconnect
+        $leaf_input connect $source
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        puts [format "eco: %s earlier, capture %.3f ns, launch %.3f ns" $name $capture $launch]
+        incr moved
+      }
+      continue
+    }
     if {$capture >= 0 || $launch <= $skew_step + $skew_margin || $last + $skew_step > $core_latest} {
       continue
     }
-    set inst [$block findInst $name]
     lassign [centre $inst] x y
-    set buffer eco_late_$skew_count
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] -location [list $x $y] \
-      -buffer_name $buffer -net_name ${buffer}_net
+    set buffer [get_full_name [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] \
+      -location [list $x $y] -buffer_name eco_late_$skew_count -net_name eco_late_${skew_count}_net]]
     [[$inst findITerm A] getNet] setSigType CLOCK
     incr skew_count
     set rounder [get_property [find_timing_paths -path_delay max \
@@ -234,7 +262,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "eco: %s later, capture %.3f ns, launch %.3f ns" $name $capture $launch]
     incr moved
   }
-  puts "eco: skew round $round, $moved leaves later"
+  puts "eco: skew round $round, $moved leaves moved"
   if {$moved == 0} {
     break
   }
@@ -325,12 +353,42 @@ set count 0
 dict for {name net_groups} $groups {
   foreach group $net_groups {
     lassign $group x y pins
-    insert_buffer -buffer_cell $repeater -load_pins [get_pins $pins] -location [list $x $y] \
+    insert_buffer -buffer_cell $repeater -load_pins [find_pins $pins] -location [list $x $y] \
       -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
     incr count
   }
 }
 puts "eco: $count repeaters"
+
+# Give weak drivers of the repeated nets a buffer at their output
+# A repeater half way along the route still leaves the first half to the
+# driver, and on rebuild-02 the worst slews were the repeaters' own inputs
+# (1.58 ns behind a single-drive cell). Each net that took a repeater for a
+# slew miss and has a single- or double-drive driver gets a buffer beside the
+# driver for all its loads. SRAM outputs already have theirs at the pin.
+set weak_nets [lsort -unique [lmap request $requests {
+  lassign $request name driver load pin reach
+  if {$reach != 0} {
+    continue
+  }
+  set name
+}]]
+set driver_count 0
+foreach name $weak_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "eco: the repeated net $name has no driver"
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] isBlock] || ![regexp {_[12]$} [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [centre $driver] x y
+  insert_buffer -buffer_cell $repeater -load_pins [find_pins [load_names $net]] -location [list $x $y] \
+    -buffer_name eco_driver_$driver_count -net_name eco_driver_net_$driver_count
+  incr driver_count
+}
+puts "eco: [llength $weak_nets] nets repeated for slew, $driver_count weak drivers given a buffer"
 
 # Repair setup, then hold at every corner
 # Setup takes a small margin here, since the nets that carry a repeater are
@@ -368,7 +426,7 @@ foreach net [$block getNets] {
   set pins [lmap item $far {
     string cat [[[lindex $item 1] getInst] getName] / [[[lindex $item 1] getMTerm] getName]
   }]
-  insert_buffer -buffer_cell $repeater -load_pins [get_pins $pins] \
+  insert_buffer -buffer_cell $repeater -load_pins [find_pins $pins] \
     -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
     -buffer_name eco_fanout_$split_count -net_name eco_fanout_net_$split_count
   puts "eco: [$net getName] had [llength $loads] loads, [llength $far] moved to eco_fanout_$split_count"
@@ -465,9 +523,19 @@ foreach net [$block getNets] {
 }
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/${stage}_antennas.txt]
+
+# Count the clock nets over the fanout limit, antenna diodes included
+set wide_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [load_names $net]] > $fanout_limit} {
+    lappend wide_clocks "[$net getName] ([llength [load_names $net]])"
+  }
+}
 set file [open_report $stage drc "$stage: detailed route after the repeaters"]
 set stream [open $file a]
 puts $stream "repeaters $count"
+puts $stream "weak drivers buffered $driver_count"
+puts $stream "clock nets over fanout [llength $wide_clocks] $wide_clocks"
 puts $stream "cells added $added"
 puts $stream "cells removed $removed"
 puts $stream "cells resized $resized"
