@@ -133,10 +133,24 @@ $(BUILD_DIR)/5_4_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_4_eco.stamp
 	$(call run_stage,5_4_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_detours.tcl)
 
-route: $(BUILD_DIR)/5_4_eco.odb
+# Closing round: setup and hold on the extracted wires of the repeater stage
+$(BUILD_DIR)/5_5_eco.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_close.tcl $(FLOW_DIR)/stoat_img/eco_steps.tcl $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_5_eco.stamp
+	$(call run_stage,5_5_eco,env ECO_START=$(BUILD_DIR)/5_4_eco.odb $(OPENROAD) $(FLOW_DIR)/stoat_img/eco_close.tcl)
+
+# Fanout limit after the closing round's antenna repair
+$(BUILD_DIR)/5_6_eco.stamp: $(BUILD_DIR)/5_5_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_fanout.tcl $(FLOW_DIR)/stoat_img/eco_steps.tcl $(FLOW_DIR)/stoat_img/clock_steps.tcl $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_6_eco.stamp
+	$(call run_stage,5_6_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_fanout.tcl)
+
+route: $(BUILD_DIR)/5_6_eco.odb
 
 # Fill, final views and GDS
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_4_eco.odb FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_6_eco.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp

@@ -118,10 +118,6 @@ proc clock_sinks {} {
   return $sinks
 }
 
-# Restructure the clock where its wires call for it
-split_clock_centre
-split_diode_leaves 8
-
 # Pull the latest clock sinks down to the insertion target
 # The tree stage balanced on estimated wires, and on extracted wires its latest
 # sinks lie beyond the target. Starting from the latest sink, the first delay
@@ -433,6 +429,14 @@ foreach net [$block getNets] {
   incr split_count
 }
 puts "eco: $split_count nets split for fanout"
+
+# Restructure the clock where its wires call for it
+# These steps come after every timing repair of the stage: the nets that they
+# change have no extracted wires, and a trial that split the centre ahead of
+# the repairs saw the sinks 0.39 to 0.53 ns early, unevenly, and put in 501
+# hold buffers for misses that the extracted wires do not have.
+split_clock_centre
+split_diode_leaves $fanout_limit
 
 # Legalize new and resized cells only
 # Unchanged cells are locked meanwhile, so that their routes stay valid.
