@@ -5,11 +5,12 @@ Stoat-IMG is delivered as one flat hard block for a chip-level floorplan, in
 three revisions built from one checkout. Its port functions are in the
 interface description, and its plan is in the specification.
 
-Unless a figure names another run, the figures on this page are of the base
-layout of run rebuild-01, which the sign-off run signoff-02 judged at commit
-908c39f with the verdict OPEN (see Stoat-IMG runs). They will be replaced by
-the figures of the final sign-off run of each revision. No ECO layout has been
-built yet, so no ECO figure is given.
+Each figure on this page names the run that made it (see Stoat-IMG runs).
+The clock figures are of the base layout of run rebuild-03 (commit 0d09354).
+The Liberty arcs, the outline and the drop figures are of the base layout of
+run rebuild-01, which the sign-off run signoff-02 judged at commit 908c39f;
+the outline, pins and grid are the same in every later layout. ECO figures
+are given only where an ECO run names them.
 
 Block outline
 -------------
@@ -143,22 +144,23 @@ derates:
 ======  ========  ========  ========  ========
 Corner  Clock     Latest    Earliest  Skew
 ======  ========  ========  ========  ========
-slow    clk_core  2.943 ns  2.436 ns  0.507 ns
-typ     clk_core  1.980 ns  1.584 ns  0.396 ns
-fast    clk_core  1.361 ns  1.053 ns  0.308 ns
-slow    clk_fmt   1.516 ns  1.421 ns  0.096 ns
-typ     clk_fmt   1.037 ns  0.977 ns  0.059 ns
-fast    clk_fmt   0.716 ns  0.673 ns  0.043 ns
+slow    clk_core  3.027 ns  2.428 ns  0.599 ns
+typ     clk_core  2.055 ns  1.602 ns  0.453 ns
+fast    clk_core  1.413 ns  1.091 ns  0.322 ns
+slow    clk_fmt   1.517 ns  1.393 ns  0.124 ns
+typ     clk_fmt   1.040 ns  0.958 ns  0.082 ns
+fast    clk_fmt   0.715 ns  0.661 ns  0.054 ns
 ======  ========  ========  ========  ========
 
-The clk_core figures and the slow clk_fmt figures are those of run
-signoff-02. The typical and fast clk_fmt figures come from the same script
-(``scripts/clock_report.tcl``), run again on the same layout and wires when
-its views were built.
+These are the figures of ``scripts/clock_report.tcl`` on the extracted wires
+of run rebuild-03. The slow clk_core insertion delay misses the
+specification's 3.0 ns by 0.027 ns and is an open item of the block; allow
+for 3.03 ns at the slow corner.
 
 The Liberty models give the insertion delay to the chip's timing as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
-(rising edge, from the views of the same layout):
+(rising edge, from the views of the layout of run rebuild-01; ``make views``
+writes them anew for each revision):
 
 ======  ====================  ====================
 Corner  clk_core min / max    clk_fmt min / max
@@ -168,8 +170,8 @@ typ     1.476 / 1.854 ns      0.899 / 0.956 ns
 fast    0.984 / 1.277 ns      0.623 / 0.664 ns
 ======  ====================  ====================
 
-These figures carry no OCV derate, and the maximum at the slow corner lies
-0.19 ns below the clock report's latest arrival. Where your tree allows for a
+These figures carry no OCV derate, and on run rebuild-01 the maximum at the
+slow corner lay 0.19 ns below the clock report's latest arrival. Where your tree allows for a
 fixed insertion delay, balance against the clock report's figures.
 
 Both resets are asynchronous, active low, and synchronized inside the block.

@@ -547,6 +547,17 @@ picoseconds of setup) is a matter of the layout and is worked on there. Any
 later change to the RTL needs a reason from a report, a review or a failing
 test, and is made on the routed database as a late change.
 
+Netlist freeze
+--------------
+
+The netlist of commit 0d09354 is frozen: the base layout of run rebuild-03,
+which the sign-off run signoff-04 judged SIGNOFF PASS. Its floorplan, macros,
+power grid and clock tree are fixed from here on, and any later change is a
+late change on that routed database. One figure of the base stays open: the
+project's clock report reads the slow-corner clk_core insertion delay at
+3.027 ns against 3.0 ns, after three attempts that the open items list; the
+integration notes give the figure that the chip's tree must allow for.
+
 Late changes
 ------------
 

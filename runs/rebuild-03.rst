@@ -9,25 +9,28 @@ of the result is run signoff-04.
 =============  ========  =======  ================================================
 Stage          Seconds   Commit   Result
 =============  ========  =======  ================================================
-5_4_eco        1,565     37c64c4  105 repeaters, 103 weak drivers buffered, clock
-                         (+ the   centre split, one leaf split (7 diodes out);
-                         closing  217 cells added, 14 removed; 374 nets touched;
-                         edits)   none unrouted; -0.096 ns extracted, hold
+5_4_eco        1,565     0d09354  105 repeaters, 103 weak drivers buffered, clock
+                                  centre split, one leaf split (7 diodes out);
+                                  217 cells added, 14 removed; 374 nets touched;
+                                  none unrouted; -0.096 ns extracted, hold
                                   +0.057 / +0.011 / +0.005 ns
-5_5_eco        1,465     see      5 buffers pulled to their drivers, 1 clock
-                         below    delay buffer given back, 54 hold buffers; 60
+5_5_eco        1,465     0d09354  5 buffers pulled to their drivers, 1 clock
+                                  delay buffer given back, 54 hold buffers; 60
                                   cells added, 57 moved; 224 nets rerouted;
                                   +0.044 ns extracted, hold +0.220 / +0.108 /
                                   +0.051 ns; one net at fanout 9
-5_6_eco        --        see      the net at fanout 9 split
-                         below
-6_final        152       see      fill, views, extraction
-                         below
+5_6_eco        533       0d09354  the net at fanout 9 split (3 loads to a
+                                  buffer); 2 nets touched, none unrouted
+6_final        133       0d09354  fill, views, extraction; +0.044 ns, hold
+                                  +0.220 / +0.108 / +0.051 ns
+6_gds          16        0d09354
 =============  ========  =======  ================================================
 
-The repeater stage's script is that of commit 37c64c4 with the clock steps
-moved behind its timing repairs; the closing and fanout stages are those of
-the commit that records this run.
+Commit 0d09354 holds the scripts that ran, recorded after the stages ran;
+no script changed between a stage's start and that commit. The first
+fanout-stage run kept 7 gates and the buffer on the split net, and its
+antenna repair put a diode on it again (9 loads); the stage now leaves room
+for one diode, and that run is the one in the table.
 
 Repeater stage
 --------------
@@ -105,4 +108,9 @@ setup +0.044 ns at the slow corner, no endpoint missed, and hold +0.220,
 
 The round's antenna repair put a diode on ``scan_enable_1_46``, which then
 drove 8 gates and the diode, one over the fanout limit. The fanout stage
-gives two of its loads to a buffer and routes the two nets again.
+gives three of its loads to a buffer and routes the two nets again.
+
+The project's clock report on the final layout reads the slow-corner
+insertion delay at 3.027 ns (limit 3.0 ns) and the skew at 0.599 ns (limit
+0.6 ns); typical and fast pass with 2.055 and 1.413 ns. The largest clock net
+fanout is 8.

@@ -35,4 +35,8 @@ eco-04      d649dda  ECO round 1   -0.049    -0.088    0.024      --        0   
 eco-05      d649dda  ECO round 2   -0.063    -0.170    0.079      --        0      897,983    :doc:`rebuild-02`
 rebuild-02  f06b2e7  rebuild       -0.143    -0.341    0.078      0         0      899,162    :doc:`rebuild-02`
 signoff-03  f06b2e7  sign-off      -0.143    -0.341    0.062      --        0      899,162    :doc:`signoff-03`
+eco-06      0d09354  repeaters     -0.096    -0.437    0.005      --        0      --         :doc:`rebuild-03`
+close-01    0d09354  closing       0.044     0.000     0.051      --        0      --         :doc:`rebuild-03`
+rebuild-03  0d09354  rebuild       0.044     0.000     0.051      0         0      902,296    :doc:`rebuild-03`
+signoff-04  0d09354  sign-off      0.044     0.000     0.041      --        0      902,296    :doc:`signoff-04`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

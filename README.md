@@ -13,52 +13,65 @@ status bits 30 and 31, on top of ECO 1).
 
 ![Final layout](doc/images/stoat_img_final.png)
 
-The design is routed to GDS and **not signed off**. The whole sign-off run
-of the rebuilt base layout ends OPEN on setup slack and slew, with every miss
-in `signoff/pending` (run signoff-03), and the project's clock report misses
-the insertion delay by 0.052 ns. The late changes have been tried on the
-previous base layout only (run late-01), and the netlist is not frozen.
+The base revision is **signed off**: run signoff-04 gives SIGNOFF PASS on the
+layout of run rebuild-03 (commit 0d09354), 29 checks passed. One figure that
+only the project's own clock report measures stays open in
+`signoff/pending`: the slow-corner clk_core insertion delay is 3.027 ns
+against 3.0 ns. The netlist is frozen at commit 0d09354. The two late changes
+have been tried on the previous base layout only (run late-01); their runs on
+the frozen base, their sign-off, the views of every revision and release 1.0
+are not done yet.
 
 ## Targets and results
 
 Figures are from the runs named, recorded in `runs/runs.rst` with their
 commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
 
-Base revision. The figures of the two late changes are in run late-01, which
-tried them on the layout of run rebuild-01.
+Base revision, layout of run rebuild-03 at commit 0d09354. The figures of the
+two late changes are in run late-01, which tried them on the layout of run
+rebuild-01.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | slack >= 0 at 7.5 ns | -0.143 ns (9 of 11,722 endpoints, TNS -0.341 ns; engine butterfly and multiplier paths; the SRAM reads meet it) | signoff-03 |
-| Hold, every corner | slack >= 0 | +0.212 ns slow, +0.124 ns typical, +0.062 ns fast | signoff-03 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 68 pins over 1.0 ns slew at the slow corner (worst 1.579 ns), 18 at the typical and 3 at the fast corner, among them SRAM data inputs over their own limits; no capacitance or fanout miss on signal nets (listed); one clock leaf carries 6 registers and 7 antenna diodes, 13 pins (own clock report) | signoff-03 |
-| clk_core insertion delay | <= 3.0 ns | 3.052 ns slow (missed), 2.055 typical, 1.400 fast | rebuild-02 |
-| clk_core skew | <= 0.6 ns | 0.532 ns slow, 0.443 typical, 0.332 fast | rebuild-02 |
-| Static IR drop per rail | <= 3% | 0.14% worst (1.64 mV), fed at the chip straps of the integration notes | signoff-03 |
-| DRC, LVS, antennas | clean | DRC (main rules), LVS and antennas pass; the kit's extra DRC rules and the density rules were not run (no metal fill) | signoff-03 |
-| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-04 |
+| clk_core setup, slow corner | slack >= 0 at 7.5 ns | +0.044 ns (u_engine.pick_q[25] to y_re_q[14]); +2.303 ns typical, +2.790 ns fast | signoff-04 |
+| Hold, every corner | slack >= 0 | +0.220 ns slow, +0.108 ns typical, +0.041 ns fast | signoff-04 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit at any corner, clock nets included | signoff-04 |
+| clk_core insertion delay | <= 3.0 ns | 3.027 ns slow (missed, open), 2.055 typical, 1.413 fast | rebuild-03 |
+| clk_core skew | <= 0.6 ns | 0.599 ns slow, 0.453 typical, 0.322 fast | rebuild-03 |
+| Clock net fanout | <= 8 | 8 at most, 2,587 clock nets | rebuild-03 |
+| Static IR drop per rail | <= 3% | 0.12% worst (1.48 mV), fed at the chip straps of the integration notes | signoff-04 |
+| DRC, LVS, antennas | clean | DRC (main rules), LVS and antennas pass; the kit's extra DRC rules and the density rules were not run (no metal fill) | signoff-04 |
+| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04, signoff-04 |
 | Starting utilization | 46% | 46.09% (700,700 um2 of cells with scan flops and 801,699 um2 of SRAMs over 3,259,987 um2) | place-04 |
-| Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload`, signoff-03 |
-| Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | signoff-03 |
-| Mutants | caught | 30 of 30 over all modules, 20 of 20 in control logic | signoff-03 |
-| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, 50,340 placed cells at the end (899,162 um2, 52.2% with the SRAMs) | synth-01, rebuild-02 |
-| Room for round half to even | >= 0.75 ns on the rounder | 0.846 ns to the result registers, 26,456 free sites within 30 um | rebuild-02 |
-| Room for the saturation flags | event leaf <= 6 sinks | 1 sink on each of the two event leaves | rebuild-02 |
-| Scan shift, all eight chains | no mismatch | no mismatch (733 or 734 flops a clk_core chain, 116 on clk_fmt) | rebuild-02 |
+| Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload`, signoff-04 |
+| Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | signoff-04 |
+| Mutants | caught | 30 of 30 over all modules, 20 of 20 in control logic | signoff-04 |
+| Power, workload | reported | 86.3 mW | signoff-04 |
+| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, 50,554 placed cells at the end (902,296 um2, 52.3% with the SRAMs) | synth-01, signoff-04 |
+| Room for round half to even | >= 0.75 ns on the rounder | 0.846 ns to the result registers | rebuild-03 |
+| Room for the saturation flags | event leaf <= 6 sinks | 1 sink on each of the two event leaves | rebuild-03 |
+| Scan shift, all eight chains | no mismatch | no mismatch (733 or 734 flops a clk_core chain, 116 on clk_fmt) | signoff-04 |
+| Four-state check, RTL and routed netlist | no control output unknown after reset | pass on the routed netlist | signoff-04 |
+| Floorplan and scan rules | pass | pass on the routed database | signoff-04 |
 
-Compared with run signoff-02, the SRAM reads into the capture registers now
-meet setup, since each SRAM is clocked just before its capture registers
-(run cts-02) and each capture register stands at its SRAM pin (run place-05).
-The engine's butterfly and multiplier paths, which the routed repair had
-closed in run rebuild-01, now miss by up to 0.143 ns, and the slew misses
-rose from 37 to 68 at the slow corner (run rebuild-02).
+Compared with run signoff-03, setup went from -0.143 ns at 9 endpoints to
++0.044 ns, the slew misses (68, 18 and 3 pins at the three corners) and the
+13-pin clock leaf are gone, and the insertion delay went from 3.052 to
+3.027 ns. The repeater stage had passed lists of bracketed names to the
+timer, which matched nothing, so the SRAM data inputs and bracketed
+registers had got no repeater; a closing round after it pulls buffers to
+weak drivers and gives back clock delay above failing launch registers (run
+rebuild-03). Three attempts at the insertion delay are listed with the open
+item.
 
 ## Freezes
 
 The RTL of commit e33b7a9 is frozen, with the outline given in the table
-above. The netlist is not frozen yet: the base misses setup and slew, and the
-project's clock report misses the insertion delay. The late changes wait for
-that freeze.
+above. The netlist of commit 0d09354 is frozen: the base layout of run
+rebuild-03, signed off by run signoff-04. Its floorplan, macros, grid and
+clock tree stay fixed, and the late changes are made on that routed
+database. The specification states both freezes.
 
 ## Late changes
 
