@@ -39,4 +39,5 @@ eco-06      0d09354  repeaters     -0.096    -0.437    0.005      --        0   
 close-01    0d09354  closing       0.044     0.000     0.051      --        0      --         :doc:`rebuild-03`
 rebuild-03  0d09354  rebuild       0.044     0.000     0.051      0         0      902,296    :doc:`rebuild-03`
 signoff-04  0d09354  sign-off      0.044     0.000     0.041      --        0      902,296    :doc:`signoff-04`
+late-02     0d09354  ECO 1         0.045     0.000     0.040      --        0      902,850    :doc:`late-02`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -17,10 +17,12 @@ The base revision is **signed off**: run signoff-04 gives SIGNOFF PASS on the
 layout of run rebuild-03 (commit 0d09354), 29 checks passed. One figure that
 only the project's own clock report measures stays open in
 `signoff/pending`: the slow-corner clk_core insertion delay is 3.027 ns
-against 3.0 ns. The netlist is frozen at commit 0d09354. The two late changes
-have been tried on the previous base layout only (run late-01); their runs on
-the frozen base, their sign-off, the views of every revision and release 1.0
-are not done yet.
+against 3.0 ns. The netlist is frozen at commit 0d09354. ECO 1 has run on the
+frozen base (run late-02): 50 cells added, and its sign-off run passes 30
+checks, frozen, equivalence, slack, DRC and LVS among them, and fails only
+the record check, since `runs/signoff.csv` has no row for it yet. ECO 2's
+run on the frozen base, its sign-off, the views of the rebuilt revisions and
+release 1.0 are not done yet.
 
 ## Targets and results
 
@@ -90,7 +92,11 @@ RTL passes them.
 Run late-01 tried both stages on the layout of run rebuild-01: ECO 1 added
 50 cells and ECO 2 another 10, each proved equal to its patched RTL and
 passing the frozen, routing, DRC and LVS checks, with no timing miss that the
-base did not have. `make views` builds the GDS, LEF abstract, netlist, Liberty
+base did not have. Run late-02 ran ECO 1 on the frozen base: 50 cells added,
+108 nets rerouted, the rounder's slack 0.846 to 0.816 ns, setup +0.045 ns and
+hold +0.040 ns at sign-off, and the scan shift through the chains passes; the
+project's clock report reads 3.029 ns of insertion delay, 2 ps over the
+base's. `make views` builds the GDS, LEF abstract, netlist, Liberty
 models at three corners, SPEF and a standalone SDC a mode for each revision;
 the integration notes say what the chip needs from them.
 
