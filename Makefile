@@ -147,10 +147,17 @@ $(BUILD_DIR)/5_6_eco.stamp: $(BUILD_DIR)/5_5_eco.odb FORCE
 $(BUILD_DIR)/5_6_eco.odb: $(BUILD_DIR)/5_6_eco.stamp
 	$(call run_stage,5_6_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_fanout.tcl)
 
-route: $(BUILD_DIR)/5_6_eco.odb
+# Repeater half way along the clock trunk
+$(BUILD_DIR)/5_7_eco.stamp: $(BUILD_DIR)/5_6_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/eco_trunk.tcl $(FLOW_DIR)/stoat_img/eco_steps.tcl $(FLOW_DIR)/stoat_img/clock_steps.tcl $(ECO_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
+
+$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_7_eco.stamp
+	$(call run_stage,5_7_eco,$(OPENROAD) $(FLOW_DIR)/stoat_img/eco_trunk.tcl)
+
+route: $(BUILD_DIR)/5_7_eco.odb
 
 # Fill, final views and GDS
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_6_eco.odb FORCE
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_7_eco.odb FORCE
 	$(call write_stamp,$< $(FLOW_DIR)/stoat_img/finish.tcl $(FLOW_DIR)/stoat_img/extract.tcl $(FLOW_DIR)/stoat_img/gds.py $(STAGE_SCRIPTS) $(SDC_FILE),$(SDC_FILE))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
@@ -173,8 +180,12 @@ feed-points: $(BUILD_DIR)/2_floorplan.odb
 # Sign-off of every revision and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release runs
-# the release bars.
+# the release bars. Each revision's sign-off starts once its layout and views
+# are built, so that with make -j3 the base is signed off while the late
+# changes are still being made. Each revision's failures are written to its
+# status file, and the signoff target fails at the end on any of them.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 SIGNOFF_REVISIONS := base eco1 eco2
 SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
 SIGNOFF_CONFIG_eco1 := signoff/$(DESIGN)_eco1.toml
@@ -182,23 +193,46 @@ SIGNOFF_CONFIG_eco2 := signoff/$(DESIGN)_eco2.toml
 SIGNOFF_BUILD_base := $(BUILD_DIR)
 SIGNOFF_BUILD_eco1 := build/$(DESIGN)_eco1
 SIGNOFF_BUILD_eco2 := build/$(DESIGN)_eco2
-signoff: $(BUILD_DIR)/6_final.gds eco1-layout eco2-layout eco1-src eco2-src \
-  build/$(DESIGN)_eco1/design.json build/$(DESIGN)_eco2/design.json views
+SIGNOFF_NEEDS_base := $(BUILD_DIR)/6_final.gds
+SIGNOFF_NEEDS_eco1 := eco1-layout eco1-src build/$(DESIGN)_eco1/design.json
+SIGNOFF_NEEDS_eco2 := eco2-layout eco2-src build/$(DESIGN)_eco2/design.json
+SIGNOFF_STATUS := build/signoff_status
+.PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+# One revision: signoff run, the scan shift through every chain and the
+# clock report, with the output of each in the revision's status folder
+define signoff_revision
+signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
+	@mkdir -p $(SIGNOFF_STATUS)/$(1)
 	@failed=""; \
+	echo "signoff: signoff run $$(SIGNOFF_CONFIG_$(1)) started, log in $(SIGNOFF_STATUS)/$(1)/signoff.log"; \
+	start=$$$$(date +%s); \
+	signoff run $$(SIGNOFF_CONFIG_$(1)) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) > $(SIGNOFF_STATUS)/$(1)/signoff.log 2>&1 \
+	  || failed="$$$$failed $(1):signoff"; \
+	echo "signoff: $(1) signoff run $$$$(( $$$$(date +%s) - start )) s: $$$$(tail -n 1 $(SIGNOFF_STATUS)/$(1)/signoff.log)"; \
+	echo "signoff: scan shift on $$(SIGNOFF_BUILD_$(1))/6_final.v"; \
+	scripts/scan_shift.sh $$(SIGNOFF_BUILD_$(1))/6_final.v > $(SIGNOFF_STATUS)/$(1)/scan_shift.log 2>&1 \
+	  || failed="$$$$failed $(1):scan-shift"; \
+	tail -n 3 $(SIGNOFF_STATUS)/$(1)/scan_shift.log; \
+	echo "signoff: clock report on $$(SIGNOFF_BUILD_$(1))/6_final.odb"; \
+	CLOCK_ODB=$$(SIGNOFF_BUILD_$(1))/6_final.odb CLOCK_SPEF_SLOW=$$(SIGNOFF_BUILD_$(1))/6_final_slow.spef \
+	  CLOCK_SPEF_TYP=$$(SIGNOFF_BUILD_$(1))/6_final_typ.spef CLOCK_SPEF_FAST=$$(SIGNOFF_BUILD_$(1))/6_final_fast.spef \
+	  $$(OPENROAD) -threads 4 scripts/clock_report.tcl > $(SIGNOFF_STATUS)/$(1)/clock_report.log 2>&1 \
+	  || failed="$$$$failed $(1):clock-report"; \
+	grep 'clock report: \(pass\|FAIL\)' $(SIGNOFF_STATUS)/$(1)/clock_report.log || true; \
+	echo "$$$$failed" > $(SIGNOFF_STATUS)/$(1)/failed; \
+	echo "signoff: $(1) done, failed:$$$${failed:- none}"
+endef
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS)) views
+	@failed="$$(cat $(addsuffix /failed,$(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_REVISIONS))))"; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  case $$revision in \
-	    base) config=$(SIGNOFF_CONFIG_base); build=$(SIGNOFF_BUILD_base) ;; \
-	    eco1) config=$(SIGNOFF_CONFIG_eco1); build=$(SIGNOFF_BUILD_eco1) ;; \
-	    eco2) config=$(SIGNOFF_CONFIG_eco2); build=$(SIGNOFF_BUILD_eco2) ;; \
+	    base) build=$(SIGNOFF_BUILD_base) ;; \
+	    eco1) build=$(SIGNOFF_BUILD_eco1) ;; \
+	    eco2) build=$(SIGNOFF_BUILD_eco2) ;; \
 	  esac; \
-	  echo "signoff: signoff run $$config"; \
-	  signoff run $$config -j $(NUM_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$revision:signoff"; \
-	  echo "signoff: scan shift on $$build/6_final.v"; \
-	  scripts/scan_shift.sh $$build/6_final.v || failed="$$failed $$revision:scan-shift"; \
-	  echo "signoff: clock report on $$build/6_final.odb"; \
-	  CLOCK_ODB=$$build/6_final.odb CLOCK_SPEF_SLOW=$$build/6_final_slow.spef CLOCK_SPEF_TYP=$$build/6_final_typ.spef \
-	    CLOCK_SPEF_FAST=$$build/6_final_fast.spef \
-	    $(OPENROAD) -threads 4 scripts/clock_report.tcl || failed="$$failed $$revision:clock-report"; \
 	  echo "signoff: four-state check of the $$revision netlist"; \
 	  scripts/xcheck.sh --netlist $$build/6_final.v || failed="$$failed $$revision:xcheck-netlist"; \
 	  echo "signoff: floorplan and scan rules on the $$revision layout"; \
@@ -213,7 +247,11 @@ signoff: $(BUILD_DIR)/6_final.gds eco1-layout eco2-layout eco1-src eco2-src \
 	done; \
 	echo "signoff: floorplan and scan rules of the base stages"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed base:check-floorplan-stages"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "signoff: $$revision: $$(tail -n 1 $(SIGNOFF_STATUS)/$$revision/signoff.log)"; \
+	done; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: the project's own checks passed; only SIGNOFF PASS above signs a revision off"
 
 # Layout picture

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/stoat_img/setup.tcl
 source $::env(FLOW_DIR)/stoat_img/extract.tcl
 
-open_stage 5_6_eco
+open_stage 5_7_eco
 set ::clock_tree_built 1
 apply_settings
 set_propagated_clock [all_clocks]
