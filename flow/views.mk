@@ -57,6 +57,10 @@ define views_revision
 VIEWS_INPUTS_$(1) := $(2)/6_final.gds $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
   $(foreach corner,$(VIEWS_CORNERS),$(2)/6_final_$(corner).spef)
 
+# The netlist, the DEF and the wires are written by the stage that writes the
+# database, so that with make -j they wait for it.
+$(2)/6_final.def $(2)/6_final.v $(foreach corner,$(VIEWS_CORNERS),$(2)/6_final_$(corner).spef): $(2)/6_final.odb ;
+
 $(VIEWS_DIR)/work/$(1)/views.stamp: $$(VIEWS_INPUTS_$(1)) FORCE
 	$$(call views_stamp,$$(VIEWS_INPUTS_$(1)) $(VIEWS_SCRIPTS) $(VIEWS_SDC_INPUTS),$(VIEWS_CORNERS))
 
