@@ -197,10 +197,14 @@ SIGNOFF_NEEDS_base := $(BUILD_DIR)/6_final.gds
 SIGNOFF_NEEDS_eco1 := eco1-layout eco1-src build/$(DESIGN)_eco1/design.json
 SIGNOFF_NEEDS_eco2 := eco2-layout eco2-src build/$(DESIGN)_eco2/design.json
 SIGNOFF_STATUS := build/signoff_status
+XCHECK_REPLACE_base :=
+XCHECK_REPLACE_eco1 = $$(for file in build/$(DESIGN)_eco1/src/rtl/*.sv; do echo --replace $$file; done)
+XCHECK_REPLACE_eco2 = $$(for file in build/$(DESIGN)_eco2/src/rtl/*.sv; do echo --replace $$file; done)
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
-# One revision: signoff run, the scan shift through every chain and the
-# clock report, with the output of each in the revision's status folder
+# One revision: signoff run, the scan shift through every chain, the clock
+# report, the four-state checks of the netlist and the RTL, and the floorplan
+# and scan rules, with the output of each in the revision's status folder
 define signoff_revision
 signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
 	@mkdir -p $(SIGNOFF_STATUS)/$(1)
@@ -220,6 +224,18 @@ signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
 	  $$(OPENROAD) -threads 4 scripts/clock_report.tcl > $(SIGNOFF_STATUS)/$(1)/clock_report.log 2>&1 \
 	  || failed="$$$$failed $(1):clock-report"; \
 	grep 'clock report: \(pass\|FAIL\)' $(SIGNOFF_STATUS)/$(1)/clock_report.log || true; \
+	echo "signoff: four-state check of the $(1) netlist"; \
+	XCHECK_BUILD=build/xcheck/$(1)_netlist scripts/xcheck.sh --netlist $$(SIGNOFF_BUILD_$(1))/6_final.v \
+	  > $(SIGNOFF_STATUS)/$(1)/xcheck_netlist.log 2>&1 || failed="$$$$failed $(1):xcheck-netlist"; \
+	tail -n 1 $(SIGNOFF_STATUS)/$(1)/xcheck_netlist.log; \
+	echo "signoff: four-state check of the $(1) RTL"; \
+	XCHECK_BUILD=build/xcheck/$(1)_rtl scripts/xcheck.sh $$(XCHECK_REPLACE_$(1)) \
+	  > $(SIGNOFF_STATUS)/$(1)/xcheck_rtl.log 2>&1 || failed="$$$$failed $(1):xcheck"; \
+	tail -n 1 $(SIGNOFF_STATUS)/$(1)/xcheck_rtl.log; \
+	echo "signoff: floorplan and scan rules on the $(1) layout"; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py --final $$(SIGNOFF_BUILD_$(1))/6_final.odb \
+	  > $(SIGNOFF_STATUS)/$(1)/check_floorplan.log 2>&1 || failed="$$$$failed $(1):check-floorplan"; \
+	tail -n 1 $(SIGNOFF_STATUS)/$(1)/check_floorplan.log; \
 	echo "$$$$failed" > $(SIGNOFF_STATUS)/$(1)/failed; \
 	echo "signoff: $(1) done, failed:$$$${failed:- none}"
 endef
@@ -227,24 +243,6 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revisio
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS)) views
 	@failed="$$(cat $(addsuffix /failed,$(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_REVISIONS))))"; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  case $$revision in \
-	    base) build=$(SIGNOFF_BUILD_base) ;; \
-	    eco1) build=$(SIGNOFF_BUILD_eco1) ;; \
-	    eco2) build=$(SIGNOFF_BUILD_eco2) ;; \
-	  esac; \
-	  echo "signoff: four-state check of the $$revision netlist"; \
-	  scripts/xcheck.sh --netlist $$build/6_final.v || failed="$$failed $$revision:xcheck-netlist"; \
-	  echo "signoff: floorplan and scan rules on the $$revision layout"; \
-	  openroad -python -no_splash -exit scripts/check_floorplan.py --final $$build/6_final.odb \
-	    || failed="$$failed $$revision:check-floorplan"; \
-	done; \
-	echo "signoff: four-state check of the RTL of each revision"; \
-	scripts/xcheck.sh || failed="$$failed base:xcheck"; \
-	for revision in eco1 eco2; do \
-	  scripts/xcheck.sh $$(for file in build/$(DESIGN)_$$revision/src/rtl/*.sv; do echo --replace $$file; done) \
-	    || failed="$$failed $$revision:xcheck"; \
-	done; \
 	echo "signoff: floorplan and scan rules of the base stages"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed base:check-floorplan-stages"; \
 	for revision in $(SIGNOFF_REVISIONS); do \

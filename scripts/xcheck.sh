@@ -6,6 +6,7 @@ usage() {
   echo "usage: scripts/xcheck.sh [--netlist FILE] [--replace FILE]... [+PLUSARG]..."
   echo "  --netlist FILE  simulate a netlist of stoat_img with the kit's cell models instead of the RTL"
   echo "  --replace FILE  compile FILE in place of the RTL file of the same name"
+  echo "  XCHECK_BUILD=DIR sets the work folder (default build/xcheck), so that runs can go side by side"
 }
 
 fail() {
@@ -15,7 +16,7 @@ fail() {
 }
 
 cd "$(dirname "$0")/.."
-build=build/xcheck
+build=${XCHECK_BUILD:-build/xcheck}
 netlist=""
 replacements=()
 plusargs=()
