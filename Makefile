@@ -180,7 +180,8 @@ feed-points: $(BUILD_DIR)/2_floorplan.odb
 # Sign-off of every revision and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release runs
-# the release bars. Each revision's sign-off starts once its layout and views
+# the release bars. The two can't go in one run: the tool compares a release
+# with the record and stops with SIGNOFF ERROR, so record first. Each revision's sign-off starts once its layout and views
 # are built, so that with make -j3 the base is signed off while the late
 # changes are still being made. Each revision's failures are written to its
 # status file, and the signoff target fails at the end on any of them.

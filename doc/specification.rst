@@ -550,13 +550,16 @@ test, and is made on the routed database as a late change.
 Netlist freeze
 --------------
 
-The netlist of commit 0d09354 is frozen: the base layout of run rebuild-03,
-which the sign-off run signoff-04 judged SIGNOFF PASS. Its floorplan, macros,
-power grid and clock tree are fixed from here on, and any later change is a
-late change on that routed database. One figure of the base stays open: the
-project's clock report reads the slow-corner clk_core insertion delay at
-3.027 ns against 3.0 ns, after three attempts that the open items list; the
-integration notes give the figure that the chip's tree must allow for.
+The netlist of commit 2ddcb0f is frozen: the base layout that ``make
+signoff`` builds at that commit, which the release run release-01 built from
+an empty build folder and judged SIGNOFF PASS. Its floorplan, macros, power
+grid and clock tree are fixed from here on, and any later change is a late
+change on that routed database. The freeze first stood at commit 0d09354
+(the layout of run rebuild-03, signed off by run signoff-04), whose clock
+report read a slow-corner clk_core insertion delay of 3.027 ns against
+3.0 ns. Commit 2ddcb0f adds one stage after the routed rounds: a repeater
+half way along the clock trunk, which takes every clk_core sink earlier by
+the same time and leaves the rest of the layout as it was (run trunk-01).
 
 Late changes
 ------------

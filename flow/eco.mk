@@ -1,6 +1,7 @@
 # Late changes on the routed database
 
-ECO_THREADS ?= 8
+# ECO_THREADS is set in eco/eco.mk, which make reads first (4 threads): a
+# stage's routing repeats exactly only at the same thread count.
 ECO_STEP_SCRIPTS := $(FLOW_DIR)/stoat_img/eco_steps.tcl $(FLOW_DIR)/stoat_img/extract.tcl \
   $(FLOW_DIR)/stoat_img/spef.tcl $(STAGE_SCRIPTS)
 ECO_SCRIPTS_eco1 := $(FLOW_DIR)/stoat_img/eco1.tcl $(FLOW_DIR)/stoat_img/rounding_points.py

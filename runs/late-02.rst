@@ -3,7 +3,9 @@ late-02: the late changes on the frozen base
 
 ``make eco2-layout`` ran both late-change stages on the frozen base layout
 of run rebuild-03 (commit 0d09354 flow, with the stages of commit 1729121),
-on 8 threads each: ECO 1 on the base, then ECO 2 on ECO 1's result. The
+on 4 threads each (this record first said 8, but the 8 of ``flow/eco.mk``
+is overridden by the 4 of ``eco/eco.mk``, which make reads first; the
+stages' command lines in run release-01 showed ``-threads 4``): ECO 1 on the base, then ECO 2 on ECO 1's result. The
 sign-off run of ECO 1 ran beside ECO 2's stage.
 
 ECO 1, round half to even
