@@ -6,11 +6,12 @@ three revisions built from one checkout. Its port functions are in the
 interface description, and its plan is in the specification.
 
 Each figure on this page names the run that made it (see Stoat-IMG runs).
-The clock figures are of the base layout of run rebuild-03 (commit 0d09354).
-The Liberty arcs, the outline and the drop figures are of the base layout of
-run rebuild-01, which the sign-off run signoff-02 judged at commit 908c39f;
-the outline, pins and grid are the same in every later layout. ECO figures
-are given only where an ECO run names them.
+The clock figures, the Liberty arcs and the checks on the views are those of
+run release-01, which built all three revisions with ``make signoff`` from an
+empty build folder. The drop figures of the supply section are of the base
+layout of run rebuild-01 (sign-off run signoff-02); the outline, pins and
+grid are the same in every later layout, and release-01's drop figures are
+given beside them.
 
 Block outline
 -------------
@@ -109,7 +110,8 @@ straps (y = 86.34 to 1,386.34 um), and 660 VDD and 616 VSS feed points, one
 at each crossing with a TopMetal1 strap of the same net. The block's static
 IR drop limit of 3% of the supply on each rail is measured from those
 crossings, and the layout drops 1.21 mV (0.10%) on VDD and 1.23 mV (0.10%)
-on VSS with the workload's activity (run signoff-02). The feed points are
+on VSS with the workload's activity (run signoff-02). On the layouts of run
+release-01 the sign-off tool reads 0.123% (1.47 mV) on the base and 0.128% (1.54 mV) on both late changes, the worst rail of each, from the same feed points. The feed points are
 generated from the floorplan's straps with ``make feed-points``, so a change
 of the chip's strap pitch or offsets goes into ``scripts/feed_points.py`` and
 the points are generated again. Because drops add through the hierarchy, the
@@ -141,37 +143,49 @@ registers. The block's clock report gives the latest and earliest arrival at
 its register and SRAM clock pins, with extracted wires and the 5% OCV
 derates:
 
-======  ========  ========  ========  ========
-Corner  Clock     Latest    Earliest  Skew
-======  ========  ========  ========  ========
-slow    clk_core  3.027 ns  2.428 ns  0.599 ns
-typ     clk_core  2.055 ns  1.602 ns  0.453 ns
-fast    clk_core  1.413 ns  1.091 ns  0.322 ns
-slow    clk_fmt   1.517 ns  1.393 ns  0.124 ns
-typ     clk_fmt   1.040 ns  0.958 ns  0.082 ns
-fast    clk_fmt   0.715 ns  0.661 ns  0.054 ns
-======  ========  ========  ========  ========
+========  ======  ========  ========  ========  ========
+Revision  Corner  Clock     Latest    Earliest  Skew
+========  ======  ========  ========  ========  ========
+base      slow    clk_core  2.969 ns  2.378 ns  0.591 ns
+base      typ     clk_core  1.990 ns  1.539 ns  0.451 ns
+base      fast    clk_core  1.360 ns  1.040 ns  0.321 ns
+ECO 1     slow    clk_core  2.967 ns  2.373 ns  0.593 ns
+ECO 1     typ     clk_core  1.988 ns  1.536 ns  0.452 ns
+ECO 1     fast    clk_core  1.359 ns  1.038 ns  0.321 ns
+ECO 2     slow    clk_core  2.967 ns  2.374 ns  0.594 ns
+ECO 2     typ     clk_core  1.989 ns  1.537 ns  0.452 ns
+ECO 2     fast    clk_core  1.359 ns  1.038 ns  0.321 ns
+all       slow    clk_fmt   1.517 ns  1.393 ns  0.124 ns
+all       typ     clk_fmt   1.040 ns  0.958 ns  0.082 ns
+all       fast    clk_fmt   0.715 ns  0.661 ns  0.054 ns
+========  ======  ========  ========  ========  ========
 
 These are the figures of ``scripts/clock_report.tcl`` on the extracted wires
-of run rebuild-03. The slow clk_core insertion delay misses the
-specification's 3.0 ns by 0.027 ns and is an open item of the block; allow
-for 3.03 ns at the slow corner.
+of run release-01. Every revision meets the specification's 3.0 ns of
+insertion delay and 0.6 ns of skew at every corner; allow for 2.97 ns at the
+slow corner. The late changes move the latest arrival by 2 ps at most,
+because their router reroutes a few clock leaves.
 
 The Liberty models give the insertion delay to the chip's timing as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
-(rising edge, from the views of the layout of run rebuild-01; ``make views``
-writes them anew for each revision):
+(rising edge, run release-01; ``make views`` writes them for each revision):
 
-======  ====================  ====================
-Corner  clk_core min / max    clk_fmt min / max
-======  ====================  ====================
-slow    2.267 / 2.750 ns      1.300 / 1.391 ns
-typ     1.476 / 1.854 ns      0.899 / 0.956 ns
-fast    0.984 / 1.277 ns      0.623 / 0.664 ns
-======  ====================  ====================
+========  ======  ====================  ====================
+Revision  Corner  clk_core min / max    clk_fmt min / max
+========  ======  ====================  ====================
+base      slow    2.211 / 2.774 ns      1.273 / 1.391 ns
+base      typ     1.434 / 1.864 ns      0.881 / 0.959 ns
+base      fast    0.972 / 1.277 ns      0.611 / 0.662 ns
+ECO 1     slow    2.207 / 2.772 ns      1.273 / 1.391 ns
+ECO 1     typ     1.432 / 1.862 ns      0.881 / 0.959 ns
+ECO 1     fast    0.970 / 1.276 ns      0.611 / 0.662 ns
+ECO 2     slow    2.207 / 2.772 ns      1.273 / 1.391 ns
+ECO 2     typ     1.432 / 1.862 ns      0.881 / 0.959 ns
+ECO 2     fast    0.970 / 1.276 ns      0.611 / 0.662 ns
+========  ======  ====================  ====================
 
-These figures carry no OCV derate, and on run rebuild-01 the maximum at the
-slow corner lay 0.19 ns below the clock report's latest arrival. Where your tree allows for a
+These figures carry no OCV derate, and the slow maximum lies 0.195 ns below
+the clock report's latest arrival on the base. Where your tree allows for a
 fixed insertion delay, balance against the clock report's figures.
 
 Both resets are asynchronous, active low, and synchronized inside the block.
@@ -240,8 +254,7 @@ revision. Each builds the revision's layout first if that is out of date, and
 rebuilds the views only when the content of the layout files, the view
 scripts or the constraints changes. To build them from a layout elsewhere,
 set ``VIEWS_SOURCE_base`` (or ``_eco1``, ``_eco2``) to its directory and
-``VIEWS_DIR`` to another output folder. One revision took 6 to
-7 minutes on the base layout of run rebuild-01, one session at a time on 4
+``VIEWS_DIR`` to another output folder. One revision took about 6 minutes of session time in run release-01, one session at a time on 4
 threads. ``make -j`` runs the sessions side by side.
 
 =====================  ================================================  ================================================
@@ -275,24 +288,27 @@ Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views`` fails unless every check below passes. The results are those
-of the base layout of run rebuild-01.
+of run release-01.
 
-====================================================  ===============================================
-Check                                                 Result
-====================================================  ===============================================
+====================================================  ================================================
+Check                                                 Result (base / ECO 1 / ECO 2)
+====================================================  ================================================
 Abstract reads back into OpenROAD                     size 2,244.96 x 1,496.88 um, equal to the die
 Abstract pins equal the ports (name, direction, use)  201 pins for 201 ports
 Every signal pin lies on an edge                      199 pins on the west, south and east edges
 Metal1 to Metal5 obstructed, TopMetal2 free           obstructions on Metal1 to TopMetal1
-SDC holds plain SDC commands only                     func 615 statements, shift 606
-SDC alone times the project's endpoints, func         15,857 setup and 15,837 hold endpoints
-SDC alone times the project's endpoints, shift        11,805 setup and 11,791 hold endpoints
-SDC alone gives the project's slow slack, func        -0.064 ns setup and +0.121 ns hold
-SDC alone gives the project's slow slack, shift       +5.657 ns setup and +0.121 ns hold
+SDC holds plain SDC commands only                     func 615 statements, shift 606, on each
+SDC alone times the project's endpoints, func         15,857 / 15,857 / 15,863 setup endpoints,
+                                                      15,837 / 15,837 / 15,843 hold endpoints
+SDC alone times the project's endpoints, shift        11,805 / 11,805 / 11,809 setup endpoints,
+                                                      11,791 / 11,791 / 11,795 hold endpoints
+SDC alone gives the project's slow slack, func        setup +0.044 / +0.045 / +0.045 ns,
+                                                      hold +0.217 / +0.212 / +0.212 ns
+SDC alone gives the project's slow slack, shift       setup +5.651 ns, hold +0.217 / +0.212 / +0.212 ns
 Each model has a pin for each signal port             199 pins at each corner
 Clock-to-output falls from slow to typical to fast    see below
-Every ECO has the base's pins and supply straps       not run, no ECO layout yet
-====================================================  ===============================================
+Every ECO has the base's pins and supply straps       ECO 1 and ECO 2 equal the base
+====================================================  ================================================
 
 An SDC that holds plain SDC commands has no variable, ``source``, procedure
 or other Tcl, and every value is written out. The SDC alone is read into a
@@ -300,15 +316,23 @@ fresh OpenSTA with the slow Liberty and the netlist, without the project's
 scripts, and no endpoint is left unconstrained. The worst slack is then taken
 with the slow corner's wires.
 
-The models' clock-to-output with a 20 fF load and propagated clocks:
+The models' clock-to-output with a 20 fF load and propagated clocks (run
+release-01):
 
-======  ===========================  ===========================
-Corner  clk_core to ``cor_ready``    clk_fmt to ``fmt_valid``
-======  ===========================  ===========================
-slow    3.680 ns                     2.732 ns
-typ     2.359 ns                     1.765 ns
-fast    1.572 ns                     1.127 ns
-======  ===========================  ===========================
+========  ======  ===========================  ===========================
+Revision  Corner  clk_core to ``cor_ready``    clk_fmt to ``fmt_valid``
+========  ======  ===========================  ===========================
+base      slow    3.138 ns                     2.375 ns
+base      typ     2.007 ns                     1.573 ns
+base      fast    1.323 ns                     1.043 ns
+ECO 1/2   slow    3.141 ns                     2.375 ns
+ECO 1/2   typ     2.009 ns                     1.573 ns
+ECO 1/2   fast    1.324 ns                     1.043 ns
+========  ======  ===========================  ===========================
+
+These differ from the figures of the rebuild-01 views (3.680 ns slow on
+``cor_ready``); the cause was not traced, and the release's arcs were not
+compared with flat timing.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,12 +344,13 @@ the slow corner).
 
 The models carry no OCV derate, because ``write_timing_model`` leaves the
 constraints' derates out (a slow model written without them is identical).
-Apply your own derates to the block's arcs. With the block's 5% late derate,
-the slow model gives the flat block's clock-to-output to within 2 ps at 20 fF
+Apply your own derates to the block's arcs. On the base views of run
+rebuild-01 (the comparison was not repeated on release-01), with the block's
+5% late derate, the slow model gave the flat block's clock-to-output to within 2 ps at 20 fF
 (``fmt_valid`` 2.732 x 1.05 = 2.869 ns against 2.870 ns from the netlist with
 its extracted wires, ``cor_ready`` 3.864 ns against 3.866 ns). Note that each
 output pin carries a capacitance in the models (36.6 fF on ``fmt_valid`` at
-the slow corner), which is added to your load and is part of that agreement.
+the slow corner on rebuild-01), which is added to your load and is part of that agreement.
 The input arcs and the fast and typical corners were not compared with flat
 timing.
 

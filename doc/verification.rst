@@ -143,7 +143,10 @@ Own checks
        and layers, scan flops
      - a rotated bank and a moved correlator pin
 
-``make signoff`` runs all four on the final layout after the sign-off
-command. On the layout of run rebuild-01 every one passed (run signoff-02):
-all eight chains shifted with no mismatch, and clk_core's insertion delay
-and skew were 2.943 ns and 0.507 ns at the slow corner.
+``make signoff`` runs all four on each revision's final layout beside the
+sign-off command. On the layouts of run release-01 every one passed on all three
+revisions: all eight chains shifted with no mismatch (ECO 2's chain 2 with
+its two new flops, 736 long), the four-state checks of the RTL and of the
+routed netlist passed, the floorplan and scan rules passed, and clk_core's
+insertion delay and skew at the slow corner were 2.969 and 0.591 ns on the
+base, 2.967 and 0.593 ns on ECO 1 and 2.967 and 0.594 ns on ECO 2.

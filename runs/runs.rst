@@ -41,4 +41,7 @@ rebuild-03  0d09354  rebuild       0.044     0.000     0.051      0         0   
 signoff-04  0d09354  sign-off      0.044     0.000     0.041      --        0      902,296    :doc:`signoff-04`
 late-02     0d09354  ECO 1         0.045     0.000     0.040      --        0      902,850    :doc:`late-02`
 trunk-01    2ddcb0f  clock trunk   0.044     0.000     0.068      --        0      902,341    :doc:`trunk-01`
+release-01  f5b094c  base          0.044     0.000     0.060      0         0      902,341    :doc:`release-01`
+release-01  f5b094c  ECO 1         0.045     0.000     0.059      --        0      902,898    :doc:`release-01`
+release-01  f5b094c  ECO 2         0.045     0.000     0.059      --        0      903,134    :doc:`release-01`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -11,69 +11,93 @@ three revisions from one checkout: the base, ECO 1 (round half to even at
 every stage) and ECO 2 (sticky row-pass and column-pass saturation flags in
 status bits 30 and 31, on top of ECO 1).
 
-![Final layout](doc/images/stoat_img_final.png)
+<img src="doc/images/stoat_img_final.png" alt="Final layout of the base revision" width="480">
 
-The base revision is **signed off**: run signoff-04 gives SIGNOFF PASS on the
-layout of run rebuild-03 (commit 0d09354), 29 checks passed. One figure that
-only the project's own clock report measures stays open in
-`signoff/pending`: the slow-corner clk_core insertion delay is 3.027 ns
-against 3.0 ns. The netlist is frozen at commit 0d09354. ECO 1 has run on the
-frozen base (run late-02): 50 cells added, and its sign-off run passes 30
-checks, frozen, equivalence, slack, DRC and LVS among them, and fails only
-the record check, since `runs/signoff.csv` has no row for it yet. ECO 2's
-run on the frozen base, its sign-off, the views of the rebuilt revisions and
-release 1.0 are not done yet.
+## Release 1.0
+
+Release 1.0 is declared at the commit that adds this paragraph, with the
+figures of run release-01 (flow of commit f5b094c; netlist frozen at commit
+2ddcb0f). In that run `make signoff` built all three revisions from the RTL
+in a fresh clone with an empty build folder, with the views and the
+project's own checks, and `signoff run` then judged each revision twice:
+with `--record`, which wrote `runs/signoff.csv`, and with `--release`, the
+release bars. Every revision is **signed off**:
+
+| Revision | `--record` run | `--release` run | Own checks |
+|---|---|---|---|
+| base, `signoff/stoat_img.toml` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | all pass |
+| ECO 1, `signoff/stoat_img_eco1.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
+| ECO 2, `signoff/stoat_img_eco2.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
+
+Closed: every target of the specification on every revision, including the
+clk_core insertion delay, which the base had missed by 27 ps at the slow
+corner until a repeater on the clock trunk (run trunk-01) took it to
+2.969 ns. `signoff/pending` is empty. Open, and written down: the slow-corner
+skew stands 6 to 9 ps under its 0.6 ns limit and the base's setup slack is
+44 ps, both met; the kit's extra DRC decks and its density rules were not
+run (the block carries no fill, which the chip adds); the lock check is not
+applicable in a clone that has no locked copy beside it, and CI compares it
+on every commit. `make signoff` with `SIGNOFF_ARGS="--record --release"`, as
+first called in run release-01, stops each sign-off run with SIGNOFF ERROR,
+since the tool refuses both in one run; the sign-off runs were therefore
+made by hand in the same checkout (run release-01 says how). The chip should
+take ECO 2 (see the integration notes).
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/runs.rst` with their
-commits. Timing is sign-off's, from extracted wires with 5% OCV derates.
+Every figure is from run release-01 (`make -j3 signoff NUM_THREADS=8` from
+an empty build folder; the clone moved from commit 7203937 through 46fa342 to
+f5b094c during the run, each time without a change to the inputs of a stage
+already built, and the base's flow is that of commit 2ddcb0f), unless the
+row names another run. The rounder's slack is the late-change stages' own
+figure on extracted wires. Timing is sign-off's, from extracted wires with 5% OCV derates; the clock
+figures are the project's clock report on the same layouts.
 
-Base revision, layout of run rebuild-03 at commit 0d09354. The figures of the
-two late changes are in run late-01, which tried them on the layout of run
-rebuild-01.
+| Target | Specification | Base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, release bars (release-01) | SIGNOFF PASS, release bars (release-01) | SIGNOFF PASS, release bars (release-01) |
+| clk_core setup, slow / typical / fast | slack >= 0 at 7.5 ns | +0.044 / +2.312 / +2.799 ns (u_engine.pick_q[25] to y_re_q[14]) | +0.045 / +2.315 / +2.798 ns | +0.045 / +2.315 / +2.798 ns |
+| Hold, slow / typical / fast | slack >= 0 | +0.217 / +0.127 / +0.060 ns | +0.212 / +0.127 / +0.059 ns | +0.212 / +0.127 / +0.059 ns |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no pin over a limit at any corner | no pin over a limit | no pin over a limit |
+| clk_core insertion delay, slow / typical / fast | <= 3.0 ns | 2.969 / 1.990 / 1.360 ns | 2.967 / 1.988 / 1.359 ns | 2.967 / 1.989 / 1.359 ns |
+| clk_core skew, slow / typical / fast | <= 0.6 ns | 0.591 / 0.451 / 0.321 ns | 0.593 / 0.452 / 0.321 ns | 0.594 / 0.452 / 0.321 ns |
+| Clock net fanout | <= 8 | 8, 2,588 clock nets | 8 | 8 |
+| Static IR drop per rail | <= 3% | 0.123% (1.47 mV) | 0.128% (1.54 mV) | 0.128% (1.54 mV) |
+| DRC (main rules), LVS, antennas | clean | pass | pass | pass |
+| Equivalence with the RTL | proved | RTL to netlist, proved | patched RTL to routed netlist, proved | patched RTL to routed netlist, proved |
+| Frozen floorplan, pins, grid, clock tree | kept | -- | kept (start: the base) | kept (start: ECO 1) |
+| Instances added or moved | <= 300 | -- | 50 added, 0 moved; 151 nets rerouted | 11 added, 0 moved; 45 nets rerouted |
+| Rounder's slack to its result registers | >= 0 (base: >= 0.75 ns of room) | 0.847 ns | 0.815 ns | 0.813 ns |
+| Placed cells, area, utilization with the SRAMs | about 31,000 instances at synthesis | 50,555 cells, 902,341 um2, 52.3% | 50,606 cells, 902,898 um2, 52.3% | 50,617 cells, 903,134 um2, 52.3% |
+| Power, workload | reported | 86.3 mW | 86.4 mW | 86.4 mW |
+| Scan shift through all eight chains | no mismatch | pass, 0 mismatches | pass | pass; chain 2 now 736 flops with the two flags |
+| Four-state check, RTL and routed netlist | no control output unknown after reset | pass, pass | pass, pass | pass, pass |
+| Floorplan and scan rules | pass | pass | pass | pass |
+| Hand-off views | built by make | built, all checks pass | built, pins equal the base's | built, pins equal the base's |
+
+Figures that the release run shares with the base's earlier runs, and that
+no late change alters:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-04 |
-| clk_core setup, slow corner | slack >= 0 at 7.5 ns | +0.044 ns (u_engine.pick_q[25] to y_re_q[14]); +2.303 ns typical, +2.790 ns fast | signoff-04 |
-| Hold, every corner | slack >= 0 | +0.220 ns slow, +0.108 ns typical, +0.041 ns fast | signoff-04 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit at any corner, clock nets included | signoff-04 |
-| clk_core insertion delay | <= 3.0 ns | 3.027 ns slow (missed, open), 2.055 typical, 1.413 fast | rebuild-03 |
-| clk_core skew | <= 0.6 ns | 0.599 ns slow, 0.453 typical, 0.322 fast | rebuild-03 |
-| Clock net fanout | <= 8 | 8 at most, 2,587 clock nets | rebuild-03 |
-| Static IR drop per rail | <= 3% | 0.12% worst (1.48 mV), fed at the chip straps of the integration notes | signoff-04 |
-| DRC, LVS, antennas | clean | DRC (main rules), LVS and antennas pass; the kit's extra DRC rules and the density rules were not run (no metal fill) | signoff-04 |
-| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04, signoff-04 |
+| Outline | 1.5:1, long side east-west | die 2,244.96 x 1,496.88 um (1.4998:1), core 2,211.36 x 1,474.20 um | place-04, release-01 |
 | Starting utilization | 46% | 46.09% (700,700 um2 of cells with scan flops and 801,699 um2 of SRAMs over 3,259,987 um2) | place-04 |
-| Image interval at width 4 | <= 8,600 cycles | 7,145 cycles | bench `workload`, signoff-04 |
-| Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | signoff-04 |
-| Mutants | caught | 30 of 30 over all modules, 20 of 20 in control logic | signoff-04 |
-| Power, workload | reported | 86.3 mW | signoff-04 |
-| Size | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs at synthesis, 50,554 placed cells at the end (902,296 um2, 52.3% with the SRAMs) | synth-01, signoff-04 |
-| Room for round half to even | >= 0.75 ns on the rounder | 0.846 ns to the result registers | rebuild-03 |
-| Room for the saturation flags | event leaf <= 6 sinks | 1 sink on each of the two event leaves | rebuild-03 |
-| Scan shift, all eight chains | no mismatch | no mismatch (733 or 734 flops a clk_core chain, 116 on clk_fmt) | signoff-04 |
-| Four-state check, RTL and routed netlist | no control output unknown after reset | pass on the routed netlist | signoff-04 |
-| Floorplan and scan rules | pass | pass on the routed database | signoff-04 |
-
-Compared with run signoff-03, setup went from -0.143 ns at 9 endpoints to
-+0.044 ns, the slew misses (68, 18 and 3 pins at the three corners) and the
-13-pin clock leaf are gone, and the insertion delay went from 3.052 to
-3.027 ns. The repeater stage had passed lists of bracketed names to the
-timer, which matched nothing, so the SRAM data inputs and bracketed
-registers had got no repeater; a closing round after it pulls buffers to
-weak drivers and gives back clock delay above failing launch registers (run
-rebuild-03). Three attempts at the insertion delay are listed with the open
-item.
+| Image interval at width 4 | <= 8,600 cycles | 7,145 cycles (base and both ECO benches) | release-01 |
+| Line and branch coverage | >= 90% | 100% and 100%, two written exclusions | release-01 |
+| Mutants | caught | 30 of 30 over all modules and 20 of 20 in control logic, on each revision's bench | release-01 |
+| Size at synthesis | about 31,000 instances plus 10 SRAMs | 35,297 cells plus 10 SRAMs | synth-01, release-01 |
 
 ## Freezes
 
 The RTL of commit e33b7a9 is frozen, with the outline given in the table
-above. The netlist of commit 0d09354 is frozen: the base layout of run
-rebuild-03, signed off by run signoff-04. Its floorplan, macros, grid and
-clock tree stay fixed, and the late changes are made on that routed
-database. The specification states both freezes.
+above. The netlist of commit 2ddcb0f is frozen: the base layout that `make
+signoff` builds there, signed off by run release-01. Its floorplan, macros,
+grid and clock tree stay fixed, and the late changes are made on that routed
+database. The freeze first stood at commit 0d09354 (run rebuild-03, signed
+off by run signoff-04), whose clock insertion delay was 3.027 ns at the slow
+corner; commit 2ddcb0f added one stage, a repeater half way along the clock
+trunk, which took every clk_core sink 0.058 ns earlier (run trunk-01). The
+specification states both freezes.
 
 ## Late changes
 
@@ -87,18 +111,10 @@ an equivalence proof against the patched RTL's synthesis, a `[frozen]` table
 whose start is the layout it changes, and a goal of at most 300 added or
 moved instances. `make eco1-contrast` and `make eco2-contrast`, which CI runs,
 show that the RTL before each change fails the patched tests and the patched
-RTL passes them.
-
-Run late-01 tried both stages on the layout of run rebuild-01: ECO 1 added
-50 cells and ECO 2 another 10, each proved equal to its patched RTL and
-passing the frozen, routing, DRC and LVS checks, with no timing miss that the
-base did not have. Run late-02 ran ECO 1 on the frozen base: 50 cells added,
-108 nets rerouted, the rounder's slack 0.846 to 0.816 ns, setup +0.045 ns and
-hold +0.040 ns at sign-off, and the scan shift through the chains passes; the
-project's clock report reads 3.029 ns of insertion delay, 2 ps over the
-base's. `make views` builds the GDS, LEF abstract, netlist, Liberty
-models at three corners, SPEF and a standalone SDC a mode for each revision;
-the integration notes say what the chip needs from them.
+RTL passes them. `make views` builds the GDS, LEF abstract, netlist, Liberty
+models at three corners (one session a corner), SPEF and a standalone SDC a
+mode for each revision; the integration notes say what the chip needs from
+them and which revision to take.
 
 ## Using it
 
@@ -128,13 +144,17 @@ late changes on it and the hand-off views of all three revisions
 project's own checks on each revision: the scan shift simulation through
 every chain, the clock insertion delay and skew report on extracted wires at
 every corner, the four-state X check of the RTL and of the netlist, and the
-floorplan and scan rules. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`,
-and `SIGNOFF_ARGS=--release` runs the release bars. `make feed-points`
+floorplan and scan rules. With `make -j3 signoff` each revision is signed off
+as soon as its layout and views are built, beside the next change's stage.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_ARGS=--release` runs the release bars, which compare the figures
+with that record; the tool refuses the two in one run. `make feed-points`
 regenerates the supply feed points of the drop analysis from the floorplan.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make finish`, `make eco1-layout`, `make eco2-layout`, `make views`,
 `make images`, `make check-floorplan`, `make xcheck`. Build results go to
-`build/`, which you can make a link to a cache folder.
+`build/`, which you can make a link to a cache folder. From an empty build
+folder the whole target took 269 minutes of stage time (189 for the base, 80 for the two late changes), plus about 6 minutes of views a revision and 30 to 40 minutes a sign-off run beside the next stage, on 15 cores (run release-01).
 
 The sign-off command leaves the kit's extra DRC rules out, as it does for a
 release of over 10,000 cells (`[decks] extra_rules = false`). Two of those
