@@ -15,8 +15,7 @@ status bits 30 and 31, on top of ECO 1).
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that adds this paragraph, with the
-figures of run release-01 (flow of commit f5b094c; netlist frozen at commit
+Release 1.0 is commit 6cfc15c, with the figures of run release-01 (flow of commit f5b094c; netlist frozen at commit
 2ddcb0f). In that run `make signoff` built all three revisions from the RTL
 in a fresh clone with an empty build folder, with the views and the
 project's own checks, and `signoff run` then judged each revision twice:
