@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place scan cts route finish feed-points signoff images check-floorplan signoff-early signoff-ci test-model test-cases xcheck scan-shift-test ci clean FORCE
+.PHONY: all synth floorplan place scan cts route finish feed-points signoff images check-floorplan signoff-early signoff-ci test-model test-checks test-cases xcheck scan-shift-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,8 +204,9 @@ XCHECK_REPLACE_eco2 = $$(for file in build/$(DESIGN)_eco2/src/rtl/*.sv; do echo 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 # One revision: signoff run, the scan shift through every chain, the clock
-# report, the four-state checks of the netlist and the RTL, and the floorplan
-# and scan rules, with the output of each in the revision's status folder
+# report, the four-state checks of the netlist and the RTL, the floorplan and
+# scan rules, and current density on the sign-off's drop analysis, with the
+# output of each in the revision's status folder
 define signoff_revision
 signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
 	@mkdir -p $(SIGNOFF_STATUS)/$(1)
@@ -237,6 +238,10 @@ signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
 	openroad -python -no_splash -exit scripts/check_floorplan.py --final $$(SIGNOFF_BUILD_$(1))/6_final.odb \
 	  > $(SIGNOFF_STATUS)/$(1)/check_floorplan.log 2>&1 || failed="$$$$failed $(1):check-floorplan"; \
 	tail -n 1 $(SIGNOFF_STATUS)/$(1)/check_floorplan.log; \
+	echo "signoff: current density of the $(1) supply grid and clock nets"; \
+	$$(MAKE) --no-print-directory current-density-$(1) > $(SIGNOFF_STATUS)/$(1)/current_density.log 2>&1 \
+	  || failed="$$$$failed $(1):current-density"; \
+	grep -E '^current density: ($(1) (supply|clock) check|FAIL $(1):|$(1) PASS)' $(SIGNOFF_STATUS)/$(1)/current_density.log || true; \
 	echo "$$$$failed" > $(SIGNOFF_STATUS)/$(1)/failed; \
 	echo "signoff: $(1) done, failed:$$$${failed:- none}"
 endef
@@ -273,6 +278,11 @@ signoff-early: $(BUILD_DIR)/3_place.odb
 test-model:
 	python3 -m pytest -q model
 
+# View and current density checks on made-up inputs, and the kit's limits
+test-checks:
+	python3 -m pytest -q tests/views tests/test_current_density.py
+	python3 scripts/current_density.py limits $(CURRENT_LIMITS)
+
 # Committed test cases against the generator
 test-cases:
 	python3 model/make_cases.py --check
@@ -285,7 +295,7 @@ xcheck:
 scan-shift-test:
 	scripts/scan_shift.sh tests/scan/stoat_img_chains.v
 
-ci: test-model test-cases xcheck scan-shift-test signoff-ci eco1-contrast eco2-contrast place check-floorplan signoff-early
+ci: test-model test-checks test-cases xcheck scan-shift-test signoff-ci eco1-contrast eco2-contrast place check-floorplan signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -293,4 +303,4 @@ clean:
 FORCE:
 
 # Late changes and hand-off views
--include eco/eco.mk flow/eco.mk flow/views.mk
+-include eco/eco.mk flow/eco.mk flow/views.mk flow/model_check.mk flow/antenna.mk flow/current_density.mk

@@ -142,7 +142,9 @@ $(VIEWS_DIR)/work/$(1)/models_check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_D
 views-$(1): $(VIEWS_DIR)/$(1)/$(DESIGN).gds $(VIEWS_DIR)/$(1)/$(DESIGN).lef $(VIEWS_DIR)/$(1)/$(DESIGN).v \
   $(VIEWS_DIR)/$(1)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(1)/$(DESIGN)_pins.csv \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).spef $(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).lib) \
-  $(VIEWS_DIR)/work/$(1)/func.sdc_check $(VIEWS_DIR)/work/$(1)/shift.sdc_check $(VIEWS_DIR)/work/$(1)/models_check
+  $(VIEWS_DIR)/work/$(1)/func.sdc_check $(VIEWS_DIR)/work/$(1)/shift.sdc_check $(VIEWS_DIR)/work/$(1)/models_check \
+  $(VIEWS_DIR)/work/$(1)/models_compare $(VIEWS_DIR)/work/$(1)/models_margins \
+  $(VIEWS_DIR)/work/$(1)/antenna_bad/failed_check
 	@echo "views: $(1) from $(2) in $(VIEWS_DIR)/$(1)"
 	@ls -l $(VIEWS_DIR)/$(1)
 endef

@@ -80,6 +80,99 @@ if {$failures > 0} {
 }
 puts "views: [dict size $pins] abstract pins, equal to the block's [dict size $ports] ports"
 
+# Read the pins' antenna figures as text
+# The LEF reader passes over statements that it does not know, so every line
+# of a pin section is read here as well, and a line not understood fails.
+set statements {
+  {^DIRECTION (INPUT|OUTPUT|INOUT) ;$}
+  {^USE (SIGNAL|CLOCK|POWER|GROUND) ;$}
+  {^SHAPE ABUTMENT ;$}
+  {^PORT$}
+  {^END$}
+  {^LAYER \S+ ;$}
+  {^RECT( -?[0-9]+(\.[0-9]+)?){4} ;$}
+  {^ANTENNAMODEL OXIDE1 ;$}
+}
+set antenna [dict create]
+set unread 0
+set number 0
+set pin ""
+set stream [open $lef r]
+while {[gets $stream line] >= 0} {
+  incr number
+  set statement [join [regexp -all -inline {\S+} $line] " "]
+  if {$pin eq ""} {
+    if {[regexp {^PIN (\S+)$} $statement -> pin]} {
+      dict set antenna $pin layers {}
+    }
+    continue
+  }
+  if {$statement eq "END $pin"} {
+    set pin ""
+  } elseif {[regexp {^(ANTENNAGATEAREA|ANTENNADIFFAREA) ([0-9]+(\.[0-9]+)?) LAYER (\S+) ;$} $statement \
+    -> keyword area fraction layer] && ![dict exists $antenna $pin $keyword]} {
+    dict set antenna $pin $keyword [list $area $layer]
+  } elseif {[regexp {^LAYER (\S+) ;$} $statement -> layer]} {
+    dict set antenna $pin layers [concat [dict get $antenna $pin layers] [list $layer]]
+  } elseif {$statement ne ""} {
+    set known 0
+    foreach pattern $statements {
+      if {[regexp $pattern $statement]} {
+        set known 1
+        break
+      }
+    }
+    if {!$known} {
+      puts "views: line $number in pin $pin is not understood: $statement"
+      incr unread
+    }
+  }
+}
+close $stream
+
+# Check the figures of every signal pin
+# An input needs the gate area behind it and an output the diffusion area of
+# its driver, both on the pin's own layer.
+set missing 0
+set diodes {}
+set counts [dict create INPUT 0 OUTPUT 0 INOUT 0]
+foreach name [lsort -dictionary [dict keys $pins]] {
+  set mterm [dict get $pins $name]
+  set direction [$mterm getIoType]
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict incr counts $direction
+  set needed [dict get {INPUT ANTENNAGATEAREA OUTPUT ANTENNADIFFAREA INOUT {ANTENNAGATEAREA ANTENNADIFFAREA}} $direction]
+  foreach keyword $needed {
+    if {![dict exists $antenna $name $keyword]} {
+      puts "views: [string tolower $direction] pin $name has no $keyword"
+      incr missing
+      continue
+    }
+    lassign [dict get $antenna $name $keyword] area layer
+    if {$area <= 0 || $layer ni [dict get $antenna $name layers]} {
+      puts "views: pin $name has $keyword $area on $layer, not a positive area on its own layer"
+      incr missing
+    }
+  }
+  if {$direction eq "INPUT" && [dict exists $antenna $name ANTENNADIFFAREA]} {
+    lappend diodes $name
+  }
+
+  # Confirm that the LEF reader took the gate area into the default oxide
+  # model, which is the one that the antenna check reads.
+  if {[dict exists $antenna $name ANTENNAGATEAREA] && ![$mterm hasDefaultAntennaModel]} {
+    puts "views: pin $name has a gate area that the LEF reader did not take"
+    incr missing
+  }
+}
+if {$unread > 0 || $missing > 0} {
+  fail "$unread lines not understood and $missing antenna figures missing or wrong in the pin sections"
+}
+puts "views: antenna figures on [dict get $counts INPUT] input and [dict get $counts OUTPUT] output abstract pins,\
+  [llength $diodes] inputs with a diode"
+
 # Return the edge that a pin shape touches
 proc edge_of {box} {
   global micron width height

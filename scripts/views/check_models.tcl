@@ -37,6 +37,12 @@ foreach corner $corners {
     fail "stoat_img_$corner lacks [llength $missing] ports: [lrange $missing 0 9]"
   }
   puts "views: stoat_img_$corner has a pin for each of the [llength $signal_ports] signal ports"
+  foreach supply {VDD VSS} {
+    if {[llength [get_lib_pins -quiet stoat_img_$corner/stoat_img/$supply]] != 0} {
+      fail "stoat_img_$corner gives $supply as a signal pin"
+    }
+  }
+  puts "views: stoat_img_$corner has no signal pin for VDD or VSS"
 }
 
 # Instantiate the model with its clocks and two outputs

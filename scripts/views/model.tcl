@@ -21,4 +21,31 @@ read_spef -corner $corner $spef
 # Write the model
 puts "views: writing $output"
 write_timing_model -library_name stoat_img_$corner -cell_name stoat_img -scene $corner $output
+
+# Declare the supply pins as power and ground
+# write_timing_model gives VDD and VSS as signal inputs, so a chip's timing
+# would take them for data pins. They become pg_pin groups on the corner's
+# supply voltage.
+set voltage [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
+set stream [open $output r]
+set text [read $stream]
+close $stream
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+  set signal_pin "    pin(\"$pin\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+  set power_pin "    pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}\n"
+  if {[string first $signal_pin $text] < 0} {
+    fail "no signal pin $pin in $output"
+  }
+  set text [string map [list $signal_pin $power_pin] $text]
+}
+set units "  voltage_unit                   : \"1v\";\n"
+if {[string first $units $text] < 0} {
+  fail "no voltage unit in $output"
+}
+set maps "  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"
+set text [string map [list $units "$units$maps"] $text]
+set stream [open $output w]
+puts -nonewline $stream $text
+close $stream
+puts "views: VDD and VSS written as supply pins at $voltage V"
 puts "views: done"
