@@ -482,9 +482,12 @@ Clock tree
 ----------
 
 clk_core enters at the southwest corner, far from the banks and the engine.
-A placed trunk of buffers, routed on Metal4 and Metal5 at double width and
-spacing, runs from the corner to the centre of the bank field and splits into
-taps for channel P, channel Q, the spine, the middle band and the west strip.
+A placed trunk of buffers, routed on Metal4 and Metal5, runs from the corner
+to the centre of the bank field and splits into taps for channel P, channel
+Q, the spine, the middle band and the west strip. Its wide-wire rule
+``clock_trunk`` was meant to give double width and spacing, but as written in
+the clock tree stage it holds the layers' default width, so the trunk is
+routed at minimum width (run release-02).
 The tree builder makes the leaves below the taps, at most 8 sinks a leaf
 (IHP's fanout limit binds clock nets too). The SRAM clock pins have a tap of
 their own on the trunk's centre, ahead of every balance delay, and a leaf
