@@ -5,13 +5,13 @@ Stoat-IMG is delivered as one flat hard block for a chip-level floorplan, in
 three revisions built from one checkout. Its port functions are in the
 interface description, and its plan is in the specification.
 
+These notes describe release 1.0.1, the commit that adds run release-02.
 Each figure on this page names the run that made it (see Stoat-IMG runs).
-The clock figures, the Liberty arcs and the checks on the views are those of
-run release-01, which built all three revisions with ``make signoff`` from an
-empty build folder. The drop figures of the supply section are of the base
-layout of run rebuild-01 (sign-off run signoff-02); the outline, pins and
-grid are the same in every later layout, and release-01's drop figures are
-given beside them.
+The layouts are those of run release-01, which built all three revisions
+with ``make signoff`` from an empty build folder. The views, their checks,
+the comparison of the timing models with the block's flat timing, the
+antenna figures and the current densities are those of run release-02,
+which made them again from a clean checkout on the same layouts.
 
 Block outline
 -------------
@@ -29,9 +29,9 @@ Supply pins               TopMetal1 straps, VDD and VSS
 Left to the chip          TopMetal2, over the whole block
 ========================  =========================================
 
-The outline figures come from the floorplan stage of the run recorded as
-``place-02`` in the run table. They are fixed at RTL freeze, and the late
-changes keep them.
+The outline figures come from the floorplan stage of run place-04, the
+first floorplan of the frozen RTL, and the layouts of run release-01 have the
+same outline. They are fixed at RTL freeze, and the late changes keep them.
 
 Pins
 ----
@@ -78,11 +78,37 @@ The abstract obstructs Metal1 to TopMetal1 over the box of the block's
 shapes, which ends at y = 1,486.17 um. The top 10.7 um of the outline holds
 no metal of the block and is not obstructed, so your router may use it.
 
-The abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or
-``ANTENNADIFFAREA`` on its pins), so an antenna check of the chip in
-OpenROAD does not see the gates behind the block's inputs. Put an antenna
-diode (``sg13g2_antennanp``) beside each chip net that enters the block, and
-check antennas on the merged GDS.
+Each signal pin of the abstract carries the antenna figures of the cells
+behind it, on the pin's own layer, from the kit's cell abstracts (run
+release-02, equal on all three revisions):
+
+==============================  ==============================  ===================
+Pins                            Figure                          Range
+==============================  ==============================  ===================
+112 inputs                      ``ANTENNAGATEAREA``, the gate   0.1092 to
+                                area that the pin's net         1.4508 um2
+                                reaches inside the block
+26 of those inputs, with an     ``ANTENNADIFFAREA`` as well,    2.0154 um2
+``sg13g2_antennanp`` diode      the diode's diffusion
+87 outputs                      ``ANTENNADIFFAREA``, the        0.2992 to
+                                driver's diffusion area         0.7086 um2
+==============================  ==============================  ===================
+
+Every port net ends at its first cell, one gate or one driver, so the
+figures are those of one cell and, where there is one, its diode. OpenROAD's
+``check_antennas`` on a chip that holds the abstract reads these figures. It
+checks your wire to each input against the gate behind the pin, and credits
+the driver or diode behind a pin as it does for a standard cell. It ignores
+the ``LAYER`` given with a figure and any partial metal area, so it does not
+see the block's own wire between the pin and the first cell. On some inputs
+that wire already uses most of the cumulative ratio limit of 200
+(``cor_side[1]`` reaches 186 at Metal3, which leaves about 7 um of Metal3 for
+your wire). The outputs and the 26 inputs with a diode need nothing more.
+Put an antenna diode beside each chip net that reaches one of the other 86
+inputs (the clocks, the resets, ``scan_en``, ``scan_mode``, ``scan_in``,
+``cor_valid``, 58 bits of ``cor_data`` and 13 of ``cor_side``), or check
+antennas on the merged GDS. ``make views`` reads the figures back and fails
+on a signal pin without them.
 
 Supply
 ------
@@ -109,14 +135,56 @@ each net, VDD 25 um and VSS 75 um above the core's south edge (at y =
 straps (y = 86.34 to 1,386.34 um), and 660 VDD and 616 VSS feed points, one
 at each crossing with a TopMetal1 strap of the same net. The block's static
 IR drop limit of 3% of the supply on each rail is measured from those
-crossings, and the layout drops 1.21 mV (0.10%) on VDD and 1.23 mV (0.10%)
-on VSS with the workload's activity (run signoff-02). On the layouts of run
-release-01 the sign-off tool reads 0.123% (1.47 mV) on the base and 0.128% (1.54 mV) on both late changes, the worst rail of each, from the same feed points. The feed points are
+crossings. With the workload's activity the sign-off tool reads 0.123%
+(1.47 mV) on the base and 0.128% (1.54 mV) on both late changes, the worst
+rail of each (run release-01). The feed points are
 generated from the floorplan's straps with ``make feed-points``, so a change
 of the chip's strap pitch or offsets goes into ``scripts/feed_points.py`` and
 the points are generated again. Because drops add through the hierarchy, the
 chip's own grid down to the TopMetal2 straps must be budgeted separately, so
 that the sum stays within the chip's limit.
+
+Current density
+---------------
+
+``make signoff`` checks current density on every revision against the DC
+average limits of the SG13G2 Process Specification, section 2.15, which hold
+for 11 years at 105 C. The supply check takes the current of every segment
+of the VDD and VSS grids from the sign-off's drop analysis (typical corner,
+the workload's activity, 86.3 mW) and each segment's width or via cut count
+from the layout. The clock check takes each clock net's extracted
+capacitance at every corner, moves C V through the narrowest wire of each
+layer and the smallest via of each cut layer on every edge, and judges the
+average current in each direction, C V f. Worst ratios of current to limit
+(run release-02, base / ECO 1 / ECO 2):
+
+============================  ==================  ======================================
+Element                       Ratio               Where
+============================  ==================  ======================================
+Metal1 rails, 0.44 um         0.254 / 0.272       VSS, x = 1,332 um, y = 744.7 um
+                              / 0.272
+Metal1 cell supply pins       0.310 / 0.332       VSS, same place
+                              / 0.333
+Metal5 straps, 2.0 um         0.009               VDD, x = 1,792 um, y = 434.1 um
+TopMetal1 straps, 2.2 um      0.007               VDD, x = 1,241 um, y = 737.1 um
+Via1 to Via4 stacks           0.040 / 0.041       VSS, x = 1,236 um, y = 744.7 um
+                              / 0.041
+TopVia1                       0.028 / 0.030       VSS, same place
+                              / 0.030
+Clock nets, average current   0.255               ``clknet_1_1_0_clock_tap_srams_net``,
+                                                  single-cut Via4, slow corner
+============================  ==================  ======================================
+
+The kit gives no RMS or peak limit, so the clock nets' RMS current is not
+judged. It is estimated from a triangular pulse as long as the driver's
+slew, and lies above the DC average limit on 166 of the 2,588 clock nets of
+the base and 167 of either late change, by up to 5.9 times on the SRAM clock
+tap net at the fast corner. Every clock via of the block is single-cut and
+every clock wire is 0.2 um wide. Ask the foundry for an RMS rule for the
+clock nets, and check the block's clock wiring with it. The supply currents
+were taken at the typical corner only, since the sign-off's drop analysis
+runs there. At the fast corner they would be higher, by about a tenth on an
+estimate that was not run, which the ratios above leave room for.
 
 Metal fill
 ----------
@@ -162,13 +230,12 @@ all       fast    clk_fmt   0.715 ns  0.661 ns  0.054 ns
 
 These are the figures of ``scripts/clock_report.tcl`` on the extracted wires
 of run release-01. Every revision meets the specification's 3.0 ns of
-insertion delay and 0.6 ns of skew at every corner; allow for 2.97 ns at the
-slow corner. The late changes move the latest arrival by 2 ps at most,
+insertion delay and 0.6 ns of skew at every corner. The late changes move the latest arrival by 2 ps at most,
 because their router reroutes a few clock leaves.
 
 The Liberty models give the insertion delay to the chip's timing as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
-(rising edge, run release-01; ``make views`` writes them for each revision):
+(rising edge, run release-02; ``make views`` writes them for each revision):
 
 ========  ======  ====================  ====================
 Revision  Corner  clk_core min / max    clk_fmt min / max
@@ -184,9 +251,15 @@ ECO 2     typ     1.432 / 1.862 ns      0.881 / 0.959 ns
 ECO 2     fast    0.970 / 1.276 ns      0.611 / 0.662 ns
 ========  ======  ====================  ====================
 
-These figures carry no OCV derate, and the slow maximum lies 0.195 ns below
-the clock report's latest arrival on the base. Where your tree allows for a
-fixed insertion delay, balance against the clock report's figures.
+Allow for an insertion delay of 2.97 ns at the slow corner, from the clock
+pin to the latest register or SRAM of clk_core, on every revision. It is the
+clock report's figure, which counts an ``sg13g2_buf_4`` driving the clock pin
+(53 ps at the slow corner) and the 5% late derate. The
+``max_clock_tree_path`` arc of the slow model leaves both out: (2.774 ns +
+0.053 ns) x 1.05 = 2.968 ns on the base. With the derate that you apply to
+the models (see Using the timing models), your timing reads 2.774 x 1.05 =
+2.913 ns from the pin, plus the delay of your own driver ahead of it (run
+release-02 compared the arc with the block's flat timing).
 
 Both resets are asynchronous, active low, and synchronized inside the block.
 Each must be held low for at least one period of its own clock. You can reset
@@ -254,17 +327,20 @@ revision. Each builds the revision's layout first if that is out of date, and
 rebuilds the views only when the content of the layout files, the view
 scripts or the constraints changes. To build them from a layout elsewhere,
 set ``VIEWS_SOURCE_base`` (or ``_eco1``, ``_eco2``) to its directory and
-``VIEWS_DIR`` to another output folder. One revision took about 6 minutes of session time in run release-01, one session at a time on 4
-threads. ``make -j`` runs the sessions side by side.
+``VIEWS_DIR`` to another output folder. The three revisions took 18 minutes side by side in run release-02, on 4
+threads a session, most of it in the flat timing of the model comparison
+(about 65 s a corner, and 85 s with the derate).
 
 =====================  ================================================  ================================================
 View                   File                                              Made by
 =====================  ================================================  ================================================
 Layout                 ``stoat_img.gds``                                 copy of the revision's ``6_final.gds``
-Abstract               ``stoat_img.lef``                                 ``write_abstract_lef -bloat_occupied_layers``
+Abstract               ``stoat_img.lef``                                 ``write_abstract_lef -bloat_occupied_layers``,
+                                                                         with antenna figures from the layout
 Netlist                ``stoat_img.v``                                   ``write_verilog``, without supplies and fill
 Netlist with supplies  ``stoat_img_pg.v``                                ``write_verilog -include_pwr_gnd``, without fill
-Timing model           ``stoat_img_slow.lib``, ``_typ``, ``_fast``       ``write_timing_model``, one session a corner
+Timing model           ``stoat_img_slow.lib``, ``_typ``, ``_fast``       ``write_timing_model``, one session a corner,
+                                                                         supplies as ``pg_pin``
 Parasitics             ``stoat_img_slow.spef``, ``_typ``, ``_fast``      copy of the revision's extracted wires
 Constraints            ``stoat_img.func.sdc``, ``stoat_img.shift.sdc``   ``write_sdc`` of the mode on the routed block
 Pin list               ``stoat_img_pins.csv``                            read from the abstract (generated)
@@ -288,7 +364,7 @@ Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views`` fails unless every check below passes. The results are those
-of run release-01.
+of run release-02.
 
 ====================================================  ================================================
 Check                                                 Result (base / ECO 1 / ECO 2)
@@ -305,7 +381,11 @@ SDC alone times the project's endpoints, shift        11,805 / 11,805 / 11,809 s
 SDC alone gives the project's slow slack, func        setup +0.044 / +0.045 / +0.045 ns,
                                                       hold +0.217 / +0.212 / +0.212 ns
 SDC alone gives the project's slow slack, shift       setup +5.651 ns, hold +0.217 / +0.212 / +0.212 ns
-Each model has a pin for each signal port             199 pins at each corner
+Every signal pin carries its antenna figures          112 inputs, 87 outputs; a copy without one
+                                                      pin's figure fails, as it must
+Each model has a pin for each signal port             199 pins at each corner, supplies as pg_pin
+Each model's arcs equal flat timing                   604 arcs a model, all within tolerance; a
+                                                      copy with one arc moved fails, as it must
 Clock-to-output falls from slow to typical to fast    see below
 Every ECO has the base's pins and supply straps       ECO 1 and ECO 2 equal the base
 ====================================================  ================================================
@@ -317,7 +397,7 @@ scripts, and no endpoint is left unconstrained. The worst slack is then taken
 with the slow corner's wires.
 
 The models' clock-to-output with a 20 fF load and propagated clocks (run
-release-01):
+release-02):
 
 ========  ======  ===========================  ===========================
 Revision  Corner  clk_core to ``cor_ready``    clk_fmt to ``fmt_valid``
@@ -330,33 +410,103 @@ ECO 1/2   typ     2.009 ns                     1.573 ns
 ECO 1/2   fast    1.324 ns                     1.043 ns
 ========  ======  ===========================  ===========================
 
-These differ from the figures of the rebuild-01 views (3.680 ns slow on
-``cor_ready``); the cause was not traced, and the release's arcs were not
-compared with flat timing.
+Views built on the earlier layout of run rebuild-01 gave 3.680 ns on
+``cor_ready``. That layout had a hold delay cell ahead of the output buffer,
+which later layouts do not need, and both figures matched their own layouts
+(run release-02 traces it).
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` times every revision flat at every corner, one corner a
+session, from its routed database with that corner's extracted wires, and
+times each model in a wrapper in the same context: the clocks and periods,
+propagated clocks, ``sg13g2_buf_4`` driving every data input, 20 fF on
+every output, case analysis and false paths, and neither derate nor clock
+uncertainty on either side. It compares every arc of the model with the
+flat figure that the arc stands for:
+
+=================  ==================================================  ===================
+Arc                Flat figure                                         Tolerance
+=================  ==================================================  ===================
+Setup, per edge    period less the worst setup slack from a zero       5 ps
+                   input delay at the pin
+Hold, per edge     worst hold slack from a zero input delay, negated   5 ps
+Clock-to-output    latest arrival at the pin from the clock edge at    5 ps or 1%,
+                   the clock pin, rise and fall                        the larger
+Clock tree path    earliest and latest arrival of each clock edge at   5 ps
+                   the clock's register and SRAM clock pins
+=================  ==================================================  ===================
+
+The tolerances were set before the first comparison. Both sides are timed
+by the same engine from the same netlist, wires and slews, so setup, hold
+and the tree can differ only by the model's print step of 10 fs. A model
+gives the port wire as a pin capacitance and its clock-to-output as a table
+over the load, where flat timing has the wire's RC network, hence the 1%.
+The check fails on an arc outside its tolerance, on a missing arc and on a
+line it cannot read. It is seen to fail on every run: it times a copy of
+the slow model with the setup arc of ``cor_valid`` moved by 0.100 ns, and
+passes only if that arc alone is caught.
+
+Every arc of every model lies within its tolerance (run release-02, 604
+arcs a model). Every setup, hold and clock tree path arc equals its flat
+figure to 0.05 ps. The largest differences, model less flat, are on
+clock-to-output:
+
+======  ============================================  ==============
+Corner  Clock-to-output, base / ECO 1 / ECO 2         Pin
+======  ============================================  ==============
+slow    -2.3 / -2.3 / -2.3 ps                         ``cor_ready``
+typ     -2.2 / -2.3 / -2.3 ps                         ``cor_ready``
+fast    -2.2 / -2.2 / -2.2 ps                         ``cor_ready``
+======  ============================================  ==============
+
+Not compared: the output transition tables, the pin capacitances on their
+own (they enter the clock-to-output figures), the shift mode, for which no
+model is written, and any context other than the one above.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each model was written with only its own corner and that corner's wires
-loaded, from the functional constraints with the clock ports' driving cells
-left out. A driving cell on a clock port is counted into every arc (53 ps at
-the slow corner).
+loaded, from the functional constraints with the clock pins' driving cells
+left out, because a driving cell on a clock pin is counted into every arc.
+``VDD`` and ``VSS`` are supply pins (``pg_pin``) at the corner's voltage.
 
 The models carry no OCV derate, because ``write_timing_model`` leaves the
-constraints' derates out (a slow model written without them is identical).
-Apply your own derates to the block's arcs. On the base views of run
-rebuild-01 (the comparison was not repeated on release-01), with the block's
-5% late derate, the slow model gave the flat block's clock-to-output to within 2 ps at 20 fF
-(``fmt_valid`` 2.732 x 1.05 = 2.869 ns against 2.870 ns from the netlist with
-its extracted wires, ``cor_ready`` 3.864 ns against 3.866 ns). Note that each
-output pin carries a capacitance in the models (36.6 fF on ``fmt_valid`` at
-the slow corner on rebuild-01), which is added to your load and is part of that agreement.
-The input arcs and the fast and typical corners were not compared with flat
-timing.
+constraints' derates out, while the block's sign-off derates every delay by
+5% (late 1.05, early 0.95). Apply that derate to the block's instance as a
+cell delay derate (``set_timing_derate -late 1.05 -cell_delay`` and
+``-early 0.95``). Its clock tree path and clock-to-output arcs then agree
+with the block's derated flat timing to 3 ps. Do not derate its check arcs,
+which mix data and clock delays. Instead, tighten the input constraints by
+the following margins, which the 5% derate adds to the block's own setup
+and hold requirements at its pins (run release-02, equal on the three
+revisions to 0.1 ps):
 
-Time the models with propagated clocks. With ideal clocks and several corners
-in one session, OpenSTA takes the first corner's clock tree path off every
-corner's clock-to-output (the fast ``fmt_valid`` arc then reads -0.26 ns).
+======  ===============================  ===============================
+Corner  Setup margin, worst pin          Hold margin, worst pin
+======  ===============================  ===============================
+slow    0.225 ns (``fmt_ready``)         0.193 ns (``scan_in[2]``)
+typ     0.139 ns (``fmt_ready``)         0.126 ns (``scan_in[2]``)
+fast    0.087 ns (``fmt_ready``)         0.085 ns (``scan_in[2]``)
+======  ===============================  ===============================
+
+The setup and hold arcs count the delay of an ``sg13g2_buf_4`` driving the
+pin at a zero input transition. Your timing adds your own driver's delay on
+top, so a driver as strong as that is counted twice, which is pessimistic.
+
+The resets are asynchronous. The models give ``rst_core_n`` and
+``rst_fmt_n`` a setup arc against their clock (-1.92 ns for ``rst_core_n``
+at the slow corner), which is the path to the reset synchronizers. The
+block's own constraints give each reset a maximum delay that ignores clock
+latency instead. Constrain the resets at the chip as asynchronous inputs,
+with your reset tree's own timing, and take the arcs as information.
+
+Time the models with propagated clocks. With ideal clocks, the arcs lose the
+block's clock latency, and with several corners in one session, OpenSTA takes
+the first corner's clock tree path off every corner's clock-to-output (the
+fast ``fmt_valid`` arc then reads -0.26 ns).
 
 The written constraints count the port budgets from the clock pin of one
 register, which they name with ``-reference_pin``: the register nearest the

@@ -142,9 +142,31 @@ Own checks
      - outline, starting utilization, macros, halos, orientation, pin sides
        and layers, scan flops
      - a rotated bank and a moved correlator pin
+   * - ``scripts/views/compare_models.py`` with ``compare_models.tcl``
+     - every setup, hold, clock-to-output and clock tree path arc of each
+       timing model against flat timing of the routed block, at every corner
+     - a copy of the slow model with one setup arc moved by 0.100 ns, on every
+       run; made-up tables in ``tests/views``
+   * - ``scripts/views/check_abstract.tcl``
+     - the abstract's pins against the ports, and an antenna figure on every
+       signal pin, on the pin's layer
+     - a copy of the abstract without one input's gate area, on every run;
+       made-up abstracts in ``tests/views``
+   * - ``scripts/views/check_models.tcl``
+     - a pin in each model for each signal port, supplies as supply pins,
+       clock-to-output ordered by corner
+     - the models of release 1.0, which give VDD and VSS as signal pins
+   * - ``scripts/current_density.py``
+     - supply segments and via stacks, and the clock nets' average current,
+       against the kit's DC limits, read from the SG13G2 Process
+       Specification and the technology LEF
+     - a copy of VDD's currents with one rail segment at 100 times its
+       current, and a copy of the clock table with one net's capacitance at
+       100 times, on every run; made-up inputs in ``tests``
 
-``make signoff`` runs all four on each revision's final layout beside the
-sign-off command. On the layouts of run release-01 every one passed on all three
+``make views`` runs the view checks, and ``make signoff`` runs the other
+five on each revision's final layout beside the sign-off command. ``make
+ci`` runs the checks' tests on made-up inputs and reads the kit's limits. On the layouts of run release-01 every one passed on all three
 revisions: all eight chains shifted with no mismatch (ECO 2's chain 2 with
 its two new flops, 736 long), the four-state checks of the RTL and of the
 routed netlist passed, the floorplan and scan rules passed, and clk_core's

@@ -44,4 +44,7 @@ trunk-01    2ddcb0f  clock trunk   0.044     0.000     0.068      --        0   
 release-01  f5b094c  base          0.044     0.000     0.060      0         0      902,341    :doc:`release-01`
 release-01  f5b094c  ECO 1         0.045     0.000     0.059      --        0      902,898    :doc:`release-01`
 release-01  f5b094c  ECO 2         0.045     0.000     0.059      --        0      903,134    :doc:`release-01`
+release-02  b6e8fc2  views, base   0.044     0.000     0.060      --        0      902,341    :doc:`release-02`
+release-02  b6e8fc2  views, ECO 1  0.045     0.000     0.059      --        0      902,898    :doc:`release-02`
+release-02  b6e8fc2  views, ECO 2  0.045     0.000     0.059      --        0      903,134    :doc:`release-02`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -13,34 +13,68 @@ status bits 30 and 31, on top of ECO 1).
 
 <img src="doc/images/stoat_img_final.png" alt="Final layout of the base revision" width="480">
 
+## Release 1.0.1
+
+Release 1.0.1 is the commit that adds run release-02's record, with the
+figures of that run. It keeps the three layouts of release 1.0 and checks
+what the chip receives with them. In
+run release-02 a clean checkout of commit b6e8fc2, with the layouts of run
+release-01 in its build folder and an empty home, ran `make -j3 signoff
+SIGNOFF_ARGS=--release`. No stage of the flow ran again, since no input of a
+stage had changed, so the layouts are those of release 1.0, bit for bit.
+Make rebuilt the views and every check on them, judged each revision with
+the release bars, and ran the project's own checks, current density among
+them. Every revision is **signed off**:
+
+| Revision | `--release` run | Own checks |
+|---|---|---|
+| base, `signoff/stoat_img.toml` | SIGNOFF PASS, 29 checks | all pass |
+| ECO 1, `signoff/stoat_img_eco1.toml` | SIGNOFF PASS, 30 checks | all pass |
+| ECO 2, `signoff/stoat_img_eco2.toml` | SIGNOFF PASS, 30 checks | all pass |
+
+New in this release, on every revision (run release-02):
+
+| Check | Result |
+|---|---|
+| Timing models against flat timing, every arc at every corner | 604 arcs a model, all within tolerance (5 ps; clock-to-output 5 ps or 1%); worst -2.3 ps on `cor_ready`; a copy with one arc moved fails |
+| Antenna figures in the abstract | on all 199 signal pins (112 inputs, 87 outputs), read back; a copy without one figure fails |
+| Supply current density, DC average limits of the SG13G2 Process Specification, section 2.15 | worst 0.333 of the limit (Metal1 cell supply pins), rails 0.272, vias 0.041, straps 0.009; a copy with one rail at 100 times its current fails |
+| Clock net current density, average | worst 0.255 of the limit, 2,588 nets; a copy with one net at 100 times its capacitance fails |
+| Clock net current density, RMS | not judged: the kit gives no RMS limit (open item, see below) |
+| Supply pins of the timing models | `VDD` and `VSS` are `pg_pin`, no longer signal inputs |
+
+The clock-to-output of `cor_ready` moved from 3.680 ns (views of run
+rebuild-01) to 3.138 ns (release 1.0) because rebuild-01's layout had a hold
+delay cell ahead of the output buffer that later layouts do not need. Both
+models matched their own layouts (run release-02 traces it). ECO 2's three
+`sg13g2_buf_1` on the saturation flags' nets stand: their slews are 0.49 to
+0.62 ns against the 1.0 ns limit with about 5 ns of setup slack (run
+release-02 gives each net).
+
+Open, and listed in `signoff/pending`: the clock nets' RMS current is not
+judged, because the kit gives only DC average limits; held to those as a
+stand-in, the RMS estimate lies above them on 166 of 2,588 clock nets
+(167 on the late changes), by up to 5.9 times on the SRAM clock tap net,
+whose vias are single-cut. The clock trunk's wide-wire rule holds the
+layers' default width, so the trunk is routed at minimum width; timing,
+skew and insertion delay are met with it as routed. Also open, as in
+release 1.0: the slow-corner skew stands 6 to 9 ps under its 0.6 ns limit
+and the base's setup slack is 44 ps, both met; the kit's extra DRC decks and
+its density rules were not run (the block carries no fill); the lock check
+is not applicable in a clone that has no locked copy beside it, and CI
+compares it on every commit. The chip should take ECO 2 (see the
+integration notes).
+
 ## Release 1.0
 
-Release 1.0 is commit 6cfc15c, with the figures of run release-01 (flow of commit f5b094c; netlist frozen at commit
-2ddcb0f). In that run `make signoff` built all three revisions from the RTL
-in a fresh clone with an empty build folder, with the views and the
-project's own checks, and `signoff run` then judged each revision twice:
-with `--record`, which wrote `runs/signoff.csv`, and with `--release`, the
-release bars. Every revision is **signed off**:
-
-| Revision | `--record` run | `--release` run | Own checks |
-|---|---|---|---|
-| base, `signoff/stoat_img.toml` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | all pass |
-| ECO 1, `signoff/stoat_img_eco1.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
-| ECO 2, `signoff/stoat_img_eco2.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
-
-Closed: every target of the specification on every revision, including the
-clk_core insertion delay, which the base had missed by 27 ps at the slow
-corner until a repeater on the clock trunk (run trunk-01) took it to
-2.969 ns. `signoff/pending` is empty. Open, and written down: the slow-corner
-skew stands 6 to 9 ps under its 0.6 ns limit and the base's setup slack is
-44 ps, both met; the kit's extra DRC decks and its density rules were not
-run (the block carries no fill, which the chip adds); the lock check is not
-applicable in a clone that has no locked copy beside it, and CI compares it
-on every commit. `make signoff` with `SIGNOFF_ARGS="--record --release"`, as
-first called in run release-01, stops each sign-off run with SIGNOFF ERROR,
-since the tool refuses both in one run; the sign-off runs were therefore
-made by hand in the same checkout (run release-01 says how). The chip should
-take ECO 2 (see the integration notes).
+Release 1.0 is commit 6cfc15c, with the figures of run release-01 (flow of
+commit f5b094c; netlist frozen at commit 2ddcb0f). In that run `make
+signoff` built all three revisions from the RTL in a fresh clone with an
+empty build folder, and `signoff run` judged each revision with `--record`,
+which wrote `runs/signoff.csv` (SIGNOFF PASS, 28, 29 and 29 checks), and with
+`--release` (SIGNOFF PASS, 29, 30 and 30 checks). The sign-off runs were
+made by hand in the same checkout, because the tool refuses `--record` and
+`--release` in one run (run release-01 says how).
 
 ## Targets and results
 
@@ -54,7 +88,7 @@ figures are the project's clock report on the same layouts.
 
 | Target | Specification | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, release bars (release-01) | SIGNOFF PASS, release bars (release-01) | SIGNOFF PASS, release bars (release-01) |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (release-01 and release-02) | SIGNOFF PASS (release-01 and release-02) | SIGNOFF PASS (release-01 and release-02) |
 | clk_core setup, slow / typical / fast | slack >= 0 at 7.5 ns | +0.044 / +2.312 / +2.799 ns (u_engine.pick_q[25] to y_re_q[14]) | +0.045 / +2.315 / +2.798 ns | +0.045 / +2.315 / +2.798 ns |
 | Hold, slow / typical / fast | slack >= 0 | +0.217 / +0.127 / +0.060 ns | +0.212 / +0.127 / +0.059 ns | +0.212 / +0.127 / +0.059 ns |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no pin over a limit at any corner | no pin over a limit | no pin over a limit |
@@ -72,7 +106,11 @@ figures are the project's clock report on the same layouts.
 | Scan shift through all eight chains | no mismatch | pass, 0 mismatches | pass | pass; chain 2 now 736 flops with the two flags |
 | Four-state check, RTL and routed netlist | no control output unknown after reset | pass, pass | pass, pass | pass, pass |
 | Floorplan and scan rules | pass | pass | pass | pass |
-| Hand-off views | built by make | built, all checks pass | built, pins equal the base's | built, pins equal the base's |
+| Hand-off views | built by make | built, all checks pass (release-02) | built, pins equal the base's (release-02) | built, pins equal the base's (release-02) |
+| Timing models against flat timing | within the stated tolerance | 604 arcs a corner, worst -2.3 ps (release-02) | same | same |
+| Antenna figures on the abstract's pins | every signal pin | 199 of 199 (release-02) | 199 of 199 | 199 of 199 |
+| Current density, supply, DC average | <= the kit's limit | 0.310 of it at worst (release-02) | 0.332 | 0.333 |
+| Current density, clock nets, average / RMS | <= the kit's limit | 0.255 / not judged, no kit limit (release-02) | 0.255 / not judged | 0.255 / not judged |
 
 Figures that the release run shares with the base's earlier runs, and that
 no late change alters:
@@ -118,7 +156,8 @@ them and which revision to take.
 ## Using it
 
 You need the installed tools of this machine: Yosys (with `read_slang`),
-OpenROAD, Icarus Verilog, Verilator, KLayout, GNU patch, the IHP SG13G2 PDK in
+OpenROAD, Icarus Verilog, Verilator, KLayout, GNU patch, `pdftotext` (Debian's
+poppler-utils, which reads the kit's current limits), the IHP SG13G2 PDK in
 `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in `$FLOW_HOME`, Python 3
 with numpy and pytest, and the sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
@@ -127,8 +166,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, checks the committed test cases against their
-generator, runs the four-state X check and the scan tracer's own test,
+It runs the model's self-tests, the tests of the view and current density
+checks on made-up inputs, reads the kit's current limits, checks the
+committed test cases against their generator, runs the four-state X check and the scan tracer's own test,
 `signoff run signoff/stoat_img.toml --only lock,design,bench,coverage,mutants`,
 the contrast runs of both late changes, the flow through placement, the
 floorplan and scan rule check, and `signoff run --early` on the placed
@@ -142,8 +182,13 @@ late changes on it and the hand-off views of all three revisions
 `signoff/stoat_img_eco1.toml` and `signoff/stoat_img_eco2.toml` with the
 project's own checks on each revision: the scan shift simulation through
 every chain, the clock insertion delay and skew report on extracted wires at
-every corner, the four-state X check of the RTL and of the netlist, and the
-floorplan and scan rules. With `make -j3 signoff` each revision is signed off
+every corner, the four-state X check of the RTL and of the netlist, the
+floorplan and scan rules, and current density on the supply grid (from the
+sign-off's drop analysis) and the clock nets. `make views` also compares
+every arc of the timing models with flat timing of the routed block, reports
+what the 5% derate adds to each arc class, and reads the abstract's antenna
+figures back; each of these checks is shown failing on a bad copy every time
+it runs. With `make -j3 signoff` each revision is signed off
 as soon as its layout and views are built, beside the next change's stage.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` runs the release bars, which compare the figures
@@ -153,7 +198,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make finish`, `make eco1-layout`, `make eco2-layout`, `make views`,
 `make images`, `make check-floorplan`, `make xcheck`. Build results go to
 `build/`, which you can make a link to a cache folder. From an empty build
-folder the whole target took 269 minutes of stage time (189 for the base, 80 for the two late changes), plus about 6 minutes of views a revision and 30 to 40 minutes a sign-off run beside the next stage, on 15 cores (run release-01).
+folder the whole target took 269 minutes of stage time (189 for the base,
+80 for the two late changes), plus 30 to 40 minutes a sign-off run beside
+the next stage, on 15 cores (run release-01). The views with their checks
+took 18 minutes for the three revisions side by side, and the current
+density checks about 3 minutes a revision (run release-02).
 
 The sign-off command leaves the kit's extra DRC rules out, as it does for a
 release of over 10,000 cells (`[decks] extra_rules = false`). Two of those
