@@ -5,7 +5,7 @@ Stoat-IMG is delivered as one flat hard block for a chip-level floorplan, in
 three revisions built from one checkout. Its port functions are in the
 interface description, and its plan is in the specification.
 
-These notes describe release 1.0.1, the commit that adds run release-02.
+These notes describe release 1.0.1, commit 4e6ab76.
 Each figure on this page names the run that made it (see Stoat-IMG runs).
 The layouts are those of run release-01, which built all three revisions
 with ``make signoff`` from an empty build folder. The views, their checks,
