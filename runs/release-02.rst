@@ -144,6 +144,23 @@ model lumps the port wire into a load table. From the judge's output:
    compare_models: PASS the altered arc setup clk_core cor_valid rise is
         caught, and no other
 
+The largest difference of each arc class, model less flat, in ps at the
+judge's 0.1 ps resolution, with its pin:
+
+========  ======  ========================  ========================  ====================  =======================
+Revision  Corner  Setup                     Hold                      Clock-to-output       Clock tree path
+========  ======  ========================  ========================  ====================  =======================
+base      slow    0.0, cor_data[0] rise     0.0, cor_data[0] fall     -2.3, cor_ready rise  0.0, clk_core max fall
+base      typ     0.0, cor_data[62] fall    0.0, cor_data[0] fall     -2.2, cor_ready rise  0.0, clk_fmt min fall
+base      fast    0.0, cor_data[25] fall    0.0, cor_data[16] fall    -2.2, cor_ready rise  0.0, clk_core max fall
+ECO 1     slow    0.0, cor_data[27] fall    0.0, cor_data[20] rise    -2.3, cor_ready rise  0.0, clk_core max fall
+ECO 1     typ     0.0, cor_data[19] rise    0.0, cor_data[0] fall     -2.3, cor_ready rise  0.0, clk_core min fall
+ECO 1     fast    0.0, cor_data[12] fall    0.0, cor_data[26] fall    -2.2, cor_ready rise  0.0, clk_core max fall
+ECO 2     slow    0.0, cor_data[0] fall     0.0, cor_data[15] rise    -2.3, cor_ready rise  0.0, clk_core max fall
+ECO 2     typ     0.0, cor_data[44] fall    0.0, cor_data[0] fall     -2.3, cor_ready rise  0.0, clk_fmt min fall
+ECO 2     fast    0.0, cor_data[46] rise    0.0, cor_data[60] rise    -2.2, cor_ready rise  0.0, clk_core max fall
+========  ======  ========================  ========================  ====================  =======================
+
 With the sign-off's 5% derate on the flat side, the arcs grow by up to
 0.225 ns for setup (``fmt_ready``), 0.193 ns for hold (``scan_in[2]``),
 0.189 ns for clock-to-output and 0.139 ns for the clock tree at the slow
@@ -191,8 +208,8 @@ Metal5 straps, 2.0 um      0.009     0.009     0.009     VDD (1791.84, 434.06)
 TopMetal1 straps, 2.2 um   0.007     0.007     0.007     VDD (1240.80, 737.10)
 Via1 to Via4, 5 cuts       0.040     0.041     0.041     VSS (1236.40, 744.66)
 TopVia1, 2 cuts            0.028     0.030     0.030     VSS (1236.40, 744.66)
-Clock nets, average        0.255     0.255     0.255     clknet_1_1_0_clock_tap_
-                                                         srams_net, Via4, slow
+Clock nets, average        0.255     0.255     0.255     SRAM clock tap net, Via4,
+                                                         slow corner
 =========================  ========  ========  ========  ==========================
 
 The supply currents are the sign-off drop analysis's, at the typical corner

@@ -15,9 +15,9 @@ status bits 30 and 31, on top of ECO 1).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 4e6ab76, with the figures of run release-02. It keeps the three layouts of release 1.0 and checks
-what the chip receives with them. In
-run release-02 a clean checkout of commit b6e8fc2, with the layouts of run
+Release 1.0.1 is commit 4e6ab76, with the figures of run release-02. It
+keeps the three layouts of release 1.0 and checks what the chip receives
+with them. In run release-02 a clean checkout of commit b6e8fc2, with the layouts of run
 release-01 in its build folder and an empty home, ran `make -j3 signoff
 SIGNOFF_ARGS=--release`. No stage of the flow ran again, since no input of a
 stage had changed, so the layouts are those of release 1.0, bit for bit.
