@@ -216,7 +216,7 @@ decks had run for almost two hours without ending (run signoff-01).
 | `tb/` | self-checking top-level testbench and a clock-gate cell model |
 | `model/` | bit-accurate reference model, schedule model, case generator |
 | `tests/cases/` | generated test cases (committed with their generator) |
-| `tests/` | tests of the scan tracer, the X check, the view checks (`tests/views/`) and the current density check, on made-up inputs |
+| `tests/` | benches of the scan shift and the X check, the scan tracer's own netlist, and tests of the view checks (`tests/views/`) and the current density check on made-up inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `eco/` | the two late changes as patch sets, and the make rules that apply them |
 | `flow/` | synthesis script, the Tcl flow stages, the late-change stages and the view rules |
