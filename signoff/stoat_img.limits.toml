@@ -89,3 +89,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# Power on the workload run at the typical corner, with extracted wires:
+# at most 77 mW (release 1.0 drew 86.3 mW)
+[[goal]]
+figure = "power_mw"
+max = 77.0
