@@ -278,9 +278,9 @@ signoff-early: $(BUILD_DIR)/3_place.odb
 test-model:
 	python3 -m pytest -q model
 
-# View and current density checks on made-up inputs, and the kit's limits
+# View, current density and power report checks on made-up inputs, and the kit's limits
 test-checks:
-	python3 -m pytest -q tests/views tests/test_current_density.py
+	python3 -m pytest -q tests/views tests/test_current_density.py tests/test_power_report.py
 	python3 scripts/current_density.py limits $(CURRENT_LIMITS)
 
 # Committed test cases against the generator
@@ -303,4 +303,4 @@ clean:
 FORCE:
 
 # Late changes and hand-off views
--include eco/eco.mk flow/eco.mk flow/views.mk flow/model_check.mk flow/antenna.mk flow/current_density.mk
+-include eco/eco.mk flow/eco.mk flow/views.mk flow/model_check.mk flow/antenna.mk flow/current_density.mk flow/power_report.mk
