@@ -13,16 +13,17 @@ set core [$block getCoreArea]
 
 # Clock cells and wires
 set trunk_buffer sg13g2_buf_16
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_master sg13g2_buf_2
+set tree_step_load 0.025
+set tree_wire_capacitance 0.0002
+set gate_spread 100
 set split_buffer sg13g2_buf_8
 set delay_buffer sg13g2_buf_2
 set leaf_size 8
-set leaf_diameter 60
-set buffer_distance 400
 set hold_margin 0.05
 create_ndr -name clock_trunk \
-  -width {Metal4:0.4 Metal5:0.4} \
-  -spacing {Metal4:0.42 Metal5:0.42}
+  -width {Metal4 0.4 Metal5 0.4} \
+  -spacing {Metal4 0.42 Metal5 0.42}
 
 # Place an instance with its centre near a point, inside the core
 proc place_near {inst x y} {
@@ -233,7 +234,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the leaves below the taps and below every clock gate
+# Build the tree below the taps and below every clock gate
+# Each net's loads are cut by location into groups of at most a leaf, each
+# group gets a buffer at its centre, and the buffers are grouped again until the
+# net drives a leaf or fewer. This gives the fewest levels that the fanout
+# limit allows, where the tree builder's binary tree stood five or six deep.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[is_gate $inst]} {
@@ -241,15 +246,106 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: [llength $tap_nets] taps, [llength $gated_nets] gated clocks"
-set tree_nets [lmap net [concat $tap_nets $gated_nets] {$net getName}]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list $tree_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size $leaf_size \
-  -sink_clustering_max_diameter $leaf_diameter \
-  -distance_between_buffers $buffer_distance \
-  -obstruction_aware \
-  -apply_ndr none
+set tree_count 0
+set tree_buffers {}
+
+# Put a tree buffer ahead of load pins {iterm x y}, at a point
+# The resizer's own command keeps the wire estimates of the changed nets in
+# step, which a buffer made in the database directly would not.
+proc tree_buffer {items x y} {
+  global tree_master tree_count tree_buffers
+  set name clock_tree_$tree_count
+  incr tree_count
+  set pins [lmap item $items {
+    set iterm [lindex $item 0]
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $tree_master -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name $name]]
+  [[$inst findITerm A] getNet] setSigType CLOCK
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  lappend tree_buffers $inst
+  return [list [$inst findITerm A] $x $y]
+}
+
+estimate_parasitics -placement
+foreach net [concat $tap_nets $gated_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  set name [$net getName]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend items [list $iterm {*}[centre $iterm]]
+    } else {
+      lappend items [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  set depth 0
+  while {[llength $items] > $leaf_size} {
+    set items [lmap group [split_by_location $items $leaf_size] {
+      tree_buffer $group {*}[centroid $group]
+    }]
+    incr depth
+  }
+
+  # Give a clock gate one buffer beside it when its loads spread
+  # A gate is a weak driver, and some gated registers lie across the bank field.
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[is_gate $driver] && [llength $items] > 1 && $spread > $gate_spread} {
+    set items [list [tree_buffer $items {*}[centre $driver]]]
+    incr depth
+  }
+  puts [format "clock: %s drives %d, %d levels below it" $name [llength $items] $depth]
+}
+puts "clock: $tree_count tree buffers"
+detailed_placement
+
+# Size each tree buffer to its load
+# The load is the pins' Liberty capacitance and the wire, taken as the net's
+# half perimeter at the clock wire estimate. A buffer takes the smallest size
+# that drives it within the load per drive step; the kit's buffers all give
+# about 0.16 ns of slew at the slow corner at that load. The timer's own slews
+# are not used here, because on nets just split by insert_buffer they stayed
+# those of the unsplit net until the session was read again.
+proc pin_capacitance {iterm} {
+  set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+  return [get_property $lib_pin capacitance]
+}
+proc net_load {net} {
+  global micron tree_wire_capacitance
+  set load 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+  }
+  set box [$net getTermBBox]
+  return [expr {$load + ([$box dx] + [$box dy]) / $micron * $tree_wire_capacitance}]
+}
+set tree_sizes {sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
+for {set round 0} {$round < 2} {incr round} {
+  foreach inst $tree_buffers {
+    set load [net_load [[$inst findITerm X] getNet]]
+    foreach {master drive} $tree_sizes {
+      if {$load <= $drive * $tree_step_load} {
+        break
+      }
+    }
+    $inst swapMaster [$db findMaster $master]
+  }
+  detailed_placement
+}
+set sizes [dict create]
+foreach inst $tree_buffers {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock: tree buffers by size: $sizes"
 
 # Split every clock net wider than a leaf
 # Small trees come out with a root that drives 16 or 32 branches, beyond the

@@ -280,9 +280,6 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[[$net getWire] getLength] < 300 * [$block getDbUnitsPerMicron]} {
-    continue
-  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
