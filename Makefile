@@ -204,7 +204,7 @@ XCHECK_REPLACE_eco2 = $$(for file in build/$(DESIGN)_eco2/src/rtl/*.sv; do echo 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 # One revision: signoff run, the scan shift through every chain, the clock
-# report, the four-state checks of the netlist and the RTL, the floorplan and
+# report, the trunk rule read back, the four-state checks of the netlist and the RTL, the floorplan and
 # scan rules, and current density on the sign-off's drop analysis, with the
 # output of each in the revision's status folder
 define signoff_revision
@@ -226,6 +226,13 @@ signoff-$(1): $$(SIGNOFF_NEEDS_$(1)) views-$(1)
 	  $$(OPENROAD) -threads 4 scripts/clock_report.tcl > $(SIGNOFF_STATUS)/$(1)/clock_report.log 2>&1 \
 	  || failed="$$$$failed $(1):clock-report"; \
 	grep 'clock report: \(pass\|FAIL\)' $(SIGNOFF_STATUS)/$(1)/clock_report.log || true; \
+	echo "signoff: trunk rule on $$(SIGNOFF_BUILD_$(1))/6_final.odb"; \
+	$$(MAKE) --no-print-directory trunk-rule-$(1) TRUNK_DATABASE_$(1)=$$(SIGNOFF_BUILD_$(1))/6_final.odb \
+	  > $(SIGNOFF_STATUS)/$(1)/trunk_rule.log 2>&1 || failed="$$$$failed $(1):trunk-rule"; \
+	$$(MAKE) --no-print-directory trunk-rule-demo TRUNK_DEMO_DATABASE=$$(SIGNOFF_BUILD_$(1))/6_final.odb \
+	  TRUNK_RULE_DIR=build/trunk_rule/demo_$(1) >> $(SIGNOFF_STATUS)/$(1)/trunk_rule.log 2>&1 \
+	  || failed="$$$$failed $(1):trunk-rule-demo"; \
+	grep '^trunk rule: \(PASS\|FAIL\|the check fails\)' $(SIGNOFF_STATUS)/$(1)/trunk_rule.log || true; \
 	echo "signoff: four-state check of the $(1) netlist"; \
 	XCHECK_BUILD=build/xcheck/$(1)_netlist scripts/xcheck.sh --netlist $$(SIGNOFF_BUILD_$(1))/6_final.v \
 	  > $(SIGNOFF_STATUS)/$(1)/xcheck_netlist.log 2>&1 || failed="$$$$failed $(1):xcheck-netlist"; \
@@ -303,4 +310,4 @@ clean:
 FORCE:
 
 # Late changes and hand-off views
--include eco/eco.mk flow/eco.mk flow/views.mk flow/model_check.mk flow/antenna.mk flow/current_density.mk flow/power_report.mk
+-include eco/eco.mk flow/eco.mk flow/views.mk flow/model_check.mk flow/antenna.mk flow/current_density.mk flow/power_report.mk flow/trunk_rule.mk

@@ -485,13 +485,26 @@ clk_core enters at the southwest corner, far from the banks and the engine.
 A placed trunk of buffers, routed on Metal4 and Metal5, runs from the corner
 to the centre of the bank field and splits into taps for channel P, channel
 Q, the spine, the middle band and the west strip. Its wide-wire rule
-``clock_trunk`` was meant to give double width and spacing, but as written in
-the clock tree stage it holds the layers' default width, so the trunk is
-routed at minimum width (run release-02).
-The tree builder makes the leaves below the taps, at most 8 sinks a leaf
-(IHP's fanout limit binds clock nets too). The SRAM clock pins have a tap of
-their own on the trunk's centre, ahead of every balance delay, and a leaf
-each. Each SRAM is then delayed, in steps of one buffer, until it is clocked
+``clock_trunk`` gives the trunk nets 0.4 um wires at 0.42 um spacing on
+Metal4 and Metal5, twice the layers' minimum. Release 1.0 wrote the rule in a
+form the tool did not take, so its trunk was routed at minimum width; the
+project's trunk rule check now reads the rule and the width of every trunk
+segment back from the routed database.
+
+Below each tap and each clock gate the clock tree stage builds a tree of its
+own, with the fewest levels that the fanout limit of 8 allows (IHP's limit
+binds clock nets too): the loads are cut by location into groups of at most
+8, each group gets a buffer at its centre, and the buffers are grouped the
+same way until the net drives 8 or fewer. A gate whose loads spread over more
+than 100 um drives one buffer beside it, since a gate is a weak driver. Each
+tree buffer takes the smallest of sg13g2_buf_2, _4, _8 and _16 that drives
+its load, the pins and the wire, within 25 fF a drive step, which gives
+about 0.16 ns of slew at the slow corner. Release 1.0 used the tree builder's
+binary tree, five or six levels of sg13g2_buf_16, which drew 16 mW of the
+block's 86.3 mW on the workload (run release-02). The SRAM clock pins have a tap of their own
+on the trunk's centre, ahead of every balance delay, below which the tree
+stage groups them like any other load.
+Each SRAM is then delayed, in steps of one buffer, until it is clocked
 at least 0.05 ns and at most one step before the earliest register that
 captures its outputs, so that no read loses time to its own clock. clk_fmt has
 a short tree at the east end of the middle band.
