@@ -500,6 +500,16 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
+# Route every net on a non-default rule again whole
+# The detailed router stopped with DRT-0206 (checkConnectivity) on the trunk
+# net clock_fmt_tap_net in the second routed round, so a net on the trunk rule
+# is never rerouted in part.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
 puts "eco: [dict size $touched] nets touched, $destroyed routed nets unrouted"
 
 global_route -end_incremental
