@@ -135,3 +135,71 @@ runs are named by their ``+test`` argument.
      - The index is {kv, ku} and pixel i lies at (ku, kv + 16i).
      - model test that the beats cover every pixel once; every bench run
        compares beats pixel by pixel
+
+Risks of the power recovery
+---------------------------
+
+Release 1.1 rebuilds the clock tree below the taps and the gates to lower the
+block's workload power. The power report of release 1.0.1's base layout (run
+power-01) showed no clock gate or memory enable worth changing, so the RTL
+stays as frozen. Each risk of the change is listed with what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Risk
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - A rebuilt clock tree moves every sink's arrival, so a register pair
+       whose capture clock now arrives later than its launch loses hold, in
+       the functional mode and on the shift paths between scan cells.
+     - high
+     - The clock tree stage repairs hold at every corner with a 0.05 ns
+       margin on global routes, and the routed rounds repair again on
+       extracted wires. Release 1.1 is held to release 1.0's fast-corner
+       hold margin of +0.060 ns; the margin reached is in the release's run
+       record.
+     - sign-off hold in both modes at the fast corner on extracted wires;
+       the scan shift simulation of the routed netlist through all eight
+       chains
+   * - 16
+     - A clock gate added to save power can hide a functional path: a
+       register that must load on a cycle whose enable is low keeps its old
+       value.
+     - high
+     - No gate was added or changed. The report gives each gate's enable
+       duty (the large ones 0.415 to 0.831 of the workload's cycles) and the
+       275 ungated clk_core registers 2.1 mW, too little to pay for a new
+       gate and its proof.
+     - the locked bench on the unchanged RTL; the equivalence proof from the
+       RTL to each routed netlist
+   * - 17
+     - A memory enable narrowed to save power can drop a read or a write.
+     - high
+     - No enable was changed. Each bank is enabled on 0.441 to 0.443 of the
+       cycles, exactly its writes (0.234) and reads (0.208), and every read
+       is captured, so an enable that is high without an access does not
+       occur.
+     - the report's SRAM table; every bench run reads and writes back all
+       2,048 words in every stage
+   * - 18
+     - Smaller tree buffers give slower clock edges, which lengthen the
+       registers' clock-to-output and setup times, and a gate whose
+       registers lie across the bank field can drive its branch too weakly.
+     - medium
+     - Each tree buffer is sized to its load for about 0.16 ns of slew at
+       the slow corner, and a gate whose loads spread over 100 um drives one
+       buffer beside it.
+     - sign-off's slew check on every clock pin; the project's clock report
+       (insertion delay and skew at every corner)
+   * - 19
+     - The trunk's wide-wire rule, now in effect, takes more of Metal4 and
+       Metal5 across the bank field and can push other nets into detours.
+     - low
+     - The rule covers only the seven trunk nets.
+     - global route overflow; the routed DRC; the trunk rule check, which
+       reads the rule and every trunk segment's width back
