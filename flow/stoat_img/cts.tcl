@@ -514,6 +514,49 @@ proc undelay_input {input} {
   return 1
 }
 
+# Hang a gate one tree level higher
+# A gate whose group launches failing paths and has no delay buffer to give
+# back can still start earlier, from the input net of the tree buffer that
+# drives it, where that net is not on the trunk and has room under the fanout
+# limit. Without this step (run rebuild-04) the engine's product gate, whose
+# 420 registers spread over 750 by 1,100 um, was the latest group, and its
+# paths into the scaled results missed setup by 0.73 ns on global routes.
+# Returns the time gained at the slow corner, or 0.
+proc raise_input {input} {
+  global leaf_size
+  set net [$input getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  if {![regexp {^clock_(tree|split)_} [$buffer getName]]} {
+    return 0
+  }
+  set upper [[$buffer findITerm A] getNet]
+  set loads 0
+  foreach iterm [$upper getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  if {[$upper getNonDefaultRule] ne "NULL" || $loads >= $leaf_size} {
+    return 0
+  }
+  set gain [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  $input disconnect
+  $input connect $upper
+  set left 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  puts [format "clock: %s hangs from %s, %.3f ns earlier" [[$input getInst] getName] [$upper getName] $gain]
+  return $gain
+}
+
 # Skew the gate groups for setup
 # A group whose flops capture failing paths takes one more delay buffer when the
 # paths that it launches can spare it, and a group whose flops launch failing
@@ -521,6 +564,7 @@ proc undelay_input {input} {
 # stays within the skew window below the latest arrival of the balanced tree.
 set skew_window 0.4
 set skew_margin 0.05
+set raised {}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set core_latest [lindex [arrival_range [all_registers -clock clk_core -clock_pins]] 1]
@@ -543,7 +587,13 @@ for {set round 0} {$round < 4} {incr round} {
       incr moved
     } elseif {$launch < 0 && $capture > $delay_step + $skew_margin
         && $first - $delay_step >= $core_latest - $skew_window} {
-      incr moved [undelay_input $input]
+      if {[undelay_input $input]} {
+        incr moved
+      } elseif {$capture > 2 * $delay_step + $skew_margin && [lsearch -exact $raised [$input getInst]] < 0
+          && [raise_input $input] > 0} {
+        lappend raised [$input getInst]
+        incr moved
+      }
     }
   }
   puts "clock: skew round $round, $moved groups moved"
@@ -696,9 +746,17 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "clock: %s leaves %d, earliest %.3f ns, latest %.3f ns, target %.3f ns" $clock \
       [llength $leaves] $earliest $latest $target($clock)]
     set moved_pins [dict create]
+    set sram_first [lindex [arrival_range [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+      -filter "lib_pin_name == A_CLK"]] 0]
     foreach leaf $leaves range $ranges {
       set first [lindex $range 0]
       if {$first >= $target($clock) - $leaf_window} {
+        continue
+      }
+      # Keep a leaf early where its registers launch failing paths
+      # Such a leaf stays no earlier than the first SRAM clock pin, so that
+      # the skew of the clock does not grow.
+      if {$clock eq "clk_core" && $first >= $sram_first && [flop_slack [lindex $leaf 1] {Q Q_N}] < 0} {
         continue
       }
       set net [[sta::sta_to_db_pin [lindex $leaf 1 0]] getNet]

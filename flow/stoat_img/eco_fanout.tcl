@@ -23,6 +23,15 @@ set nets_before [net_pins]
 global_route -start_incremental
 
 set fanout_limit 8
+# A clock leaf over the limit gives all its registers to a buffer beside them
+# In run rebuild-04 (first build), the antenna repair of the closing round put
+# diodes on clock_leaf_split_net26393, which drove 7 registers of the FIFO's
+# synchronizers. Splitting it by distance, as a data net is split, gave 5 of
+# them a buf_4 of their own and 0.64 ns more clock at the slow corner, so that
+# hold between clk_fmt registers failed by 0.294 ns (0.082 ns at the fast
+# corner). A leaf split as the repeater stage splits its leaves moves every
+# register of the leaf by the same buffer step, and its diodes are taken out.
+set leaf_splits [split_diode_leaves $fanout_limit]
 set split_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
@@ -66,7 +75,7 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] had [llength $loads] loads, [llength $far] moved to [get_full_name $buffer]"
   incr split_count
 }
-puts "eco: $split_count nets split for fanout"
+puts "eco: $split_count nets split for fanout, $leaf_splits clock leaves split beside their registers"
 
 set rerouted [route_change $fanout_stage $cells_before $nets_before]
 save_stage $fanout_stage
