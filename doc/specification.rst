@@ -509,6 +509,18 @@ at least 0.05 ns and at most one step before the earliest register that
 captures its outputs, so that no read loses time to its own clock. clk_fmt has
 a short tree at the east end of the middle band.
 
+The tree stage then skews whole gate groups for setup. A group whose
+registers capture failing paths takes one more delay buffer at its gate, and
+a group whose registers launch them gives one back. A launching group with no
+delay buffer to give back hangs its gate one level higher, from the net that
+feeds the tree buffer above it, where that net has room under the fanout
+limit and is not a trunk net. The engine's product gate, with 420 registers
+spread over most of the engine, is hung from the middle tap this way, 0.18 ns
+earlier, because its paths into the scaled results are the longest of the
+block (run rebuild-04). The leaf balance on global routes leaves such early
+leaves where they are, as long as they stay later than the first SRAM clock
+pin, so the skew does not grow.
+
 The read path sets the budget. With no clock lead on the SRAMs it keeps
 about 1.5 ns at the slow corner, by this estimate from the slow-corner
 Liberty tables (the routed figure is in the run records):

@@ -366,6 +366,37 @@ proc size_paths {} {
 }
 set hold_floor 0.08
 
+# Give slow register clock pins a buffer beside them
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner, about 0.19 ns at the slow corner that the timer reads here. On the
+# first record of run release-03 ten pins missed it: the 8 registers that
+# u_engine.u_source_gate drives by itself (a gate is a weak driver) and the
+# two flops of u_fmt_reset_sync, 1,288 um from their leaf driver. The slow pins
+# of such a leaf move to a buf_8 at their centre, and the hold repair of the
+# pass covers the step that they take.
+set register_slew_limit 0.19
+proc mend_clock_slews {} {
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq $::scan_flop && [get_property $pin slew_max] > $::register_slew_limit} {
+      dict lappend slow [[$iterm getNet] getName] $pin
+    }
+  }
+  set count 0
+  dict for {name pins} $slow {
+    set insts [lmap pin $pins {[sta::sta_to_db_pin $pin] getInst}]
+    lassign [centre_of $insts] x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_close_leaf -net_name eco_close_leaf_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr count
+    puts [format "eco: %d register clock pins of %s moved to %s" [llength $pins] $name [$buffer getName]]
+  }
+  puts "eco: $count clock leaves mended for slew"
+  return $count
+}
+
 # Repair hold with clock nets held
 # The margin covers the nets that are routed again. Clock nets and their
 # drivers are left alone, so that the tree keeps its extracted balance.
@@ -397,7 +428,7 @@ for {set pass 1} {$pass <= $close_passes} {incr pass} {
   set pass_cells [cell_states]
   set pass_nets [net_pins]
   global_route -start_incremental
-  set changes [expr {[pull_buffers] + [give_back_launches] + [delay_captures] + [size_paths]}]
+  set changes [expr {[mend_clock_slews] + [pull_buffers] + [give_back_launches] + [delay_captures] + [size_paths]}]
   repair_hold_held
   set rerouted [lsort -unique [concat $rerouted [route_change $close_stage $pass_cells $pass_nets]]]
   extract_change $close_stage
