@@ -368,13 +368,15 @@ set hold_floor 0.08
 
 # Give slow register clock pins a buffer beside them
 # Sign-off holds every register clock pin to 150 ps of slew at the typical
-# corner, about 0.19 ns at the slow corner that the timer reads here. On the
-# first record of run release-03 ten pins missed it: the 8 registers that
-# u_engine.u_source_gate drives by itself (a gate is a weak driver) and the
-# two flops of u_fmt_reset_sync, 1,288 um from their leaf driver. The slow pins
-# of such a leaf move to a buf_8 at their centre, and the hold repair of the
-# pass covers the step that they take.
-set register_slew_limit 0.19
+# corner, and the timer reads the slow corner here, about 1.3 times slower. On
+# the first record of run release-03 ten pins missed it: the 8 registers that
+# u_engine.u_source_gate drives by itself (0.268 ns at the slow corner, a gate
+# being a weak driver) and the two flops of u_fmt_reset_sync, 1,288 um from
+# their leaf driver (0.234 ns). The slow pins of such a leaf move to a buf_8 at
+# their centre, and the hold repair of the pass covers the step that they
+# take. A limit of 0.19 ns also moved the latest clk_core sink (0.192 ns, which
+# passes at the typical corner) and took the skew to 0.699 ns.
+set register_slew_limit 0.20
 proc mend_clock_slews {} {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
