@@ -20,10 +20,11 @@ CURRENT_LIMITS := --specification $(CURRENT_SPECIFICATION) --technology-lef $(CU
 
 # The demonstrations scale one item a hundredfold. On release 1.0.1 the
 # largest VDD rail current is about a fifth of its limit at the typical and
-# the fast corner (run power-01), and the average current of the SRAM clock
-# tap net a quarter of its limit, so the copy must fail on that item.
+# the fast corner (run power-01). The SRAM clock tap net, named by the clock
+# tree stage, carries 0.084 of its average limit at the fast corner on
+# release 1.1 (run release-03), so the copy must fail on that item.
 CURRENT_DEMO_FACTOR ?= 100
-CURRENT_DEMO_CLOCK_NET ?= clknet_1_1_0_clock_tap_srams_net
+CURRENT_DEMO_CLOCK_NET ?= clock_tap_srams_net
 
 .PHONY: current-density test-current-density $(foreach revision,$(CURRENT_REVISIONS),current-density-$(revision) current-density-demo-$(revision))
 
