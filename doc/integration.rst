@@ -5,13 +5,16 @@ Stoat-IMG is delivered as one flat hard block for a chip-level floorplan, in
 three revisions built from one checkout. Its port functions are in the
 interface description, and its plan is in the specification.
 
-These notes describe release 1.0.1, commit 4e6ab76.
+These notes describe release 1.1, whose layouts commit 8ac6a53 builds.
 Each figure on this page names the run that made it (see Stoat-IMG runs).
-The layouts are those of run release-01, which built all three revisions
-with ``make signoff`` from an empty build folder. The views, their checks,
-the comparison of the timing models with the block's flat timing, the
-antenna figures and the current densities are those of run release-02,
-which made them again from a clean checkout on the same layouts.
+The layouts, their views and the checks on them are those of run
+release-03, which built all three revisions with ``make signoff`` from a
+clean clone. Release 1.1 rebuilt the clock tree, placement's last steps and
+the routing, so the figures that depend on them (clock arrivals, timing
+model arcs, clock-to-output, current density) are given again below. Where a
+paragraph still names run release-02, its figure is release 1.0.1's and was
+not compared on the new layouts; the views' own checks passed on them
+(run release-03).
 
 Block outline
 -------------
@@ -151,40 +154,39 @@ Current density
 average limits of the SG13G2 Process Specification, section 2.15, which hold
 for 11 years at 105 C. The supply check takes the current of every segment
 of the VDD and VSS grids from the sign-off's drop analysis (typical corner,
-the workload's activity, 86.3 mW) and each segment's width or via cut count
+the workload's activity, 74.1 mW on the base) and each segment's width or via cut count
 from the layout. The clock check takes each clock net's extracted
 capacitance at every corner, moves C V through the narrowest wire of each
 layer and the smallest via of each cut layer on every edge, and judges the
-average current in each direction, C V f. Worst ratios of current to limit
-(run release-02, base / ECO 1 / ECO 2):
+average current in each direction, C V f. The supply check runs a second
+time on a drop analysis of the project's own at the fast corner (1.32 V,
+-40 C, the fast extraction), where the block draws the most current. Worst
+ratios of current to limit (run release-03, base / ECO 1 / ECO 2):
 
-============================  ==================  ======================================
-Element                       Ratio               Where
-============================  ==================  ======================================
-Metal1 rails, 0.44 um         0.254 / 0.272       VSS, x = 1,332 um, y = 744.7 um
-                              / 0.272
-Metal1 cell supply pins       0.310 / 0.332       VSS, same place
-                              / 0.333
-Metal5 straps, 2.0 um         0.009               VDD, x = 1,792 um, y = 434.1 um
-TopMetal1 straps, 2.2 um      0.007               VDD, x = 1,241 um, y = 737.1 um
-Via1 to Via4 stacks           0.040 / 0.041       VSS, x = 1,236 um, y = 744.7 um
-                              / 0.041
-TopVia1                       0.028 / 0.030       VSS, same place
-                              / 0.030
-Clock nets, average current   0.255               ``clknet_1_1_0_clock_tap_srams_net``,
-                                                  single-cut Via4, slow corner
-============================  ==================  ======================================
+============================  ==========================  ==================================
+Element                       Ratio, typical / fast       Where
+============================  ==========================  ==================================
+Metal1 rails, 0.44 um         0.206 / 0.207 (base)        VDD, x = 1,483 um, y = 748.4 um
+                              0.211 / 0.211 (ECO 1)
+                              0.211 / 0.211 (ECO 2)
+Metal1 cell supply pins       0.112 / 0.117 at most       beside clock buffers of the engine
+Via1 to Via4 stacks           0.026 / 0.027 at most       VDD, x = 1,342 um, y = 612.4 um
+Metal5 and TopMetal1 straps   0.009 at most
+Clock nets, average current   0.217, every revision       ``clock_tree_42422865``, single-cut
+                                                          Via4, fast corner
+============================  ==========================  ==================================
+
+Release 1.0.1 stood at 0.310 (typical) and 0.295 (fast, run power-01) on the
+Metal1 cell supply pins, and at 0.255 on the clock nets.
 
 The kit gives no RMS or peak limit, so the clock nets' RMS current is not
 judged. It is estimated from a triangular pulse as long as the driver's
-slew, and lies above the DC average limit on 166 of the 2,588 clock nets of
-the base and 167 of either late change, by up to 5.9 times on the SRAM clock
-tap net at the fast corner. Every clock via of the block is single-cut and
-every clock wire is 0.2 um wide. Ask the foundry for an RMS rule for the
-clock nets, and check the block's clock wiring with it. The supply currents
-were taken at the typical corner only, since the sign-off's drop analysis
-runs there. At the fast corner they would be higher, by about a tenth on an
-estimate that was not run, which the ratios above leave room for.
+slew, and lies above the DC average limit on 72 of the 1,880 clock nets of
+the base, by up to 6.4 times on ``clock_tree_42422865`` at the fast corner.
+Every clock via of the block is single-cut, and every clock wire is 0.2 um
+wide except the trunk's, which is 0.4 um on Metal4 and Metal5. Ask the
+foundry for an RMS rule for the clock nets, and check the block's clock
+wiring with it.
 
 Metal fill
 ----------
@@ -214,52 +216,53 @@ derates:
 ========  ======  ========  ========  ========  ========
 Revision  Corner  Clock     Latest    Earliest  Skew
 ========  ======  ========  ========  ========  ========
-base      slow    clk_core  2.969 ns  2.378 ns  0.591 ns
-base      typ     clk_core  1.990 ns  1.539 ns  0.451 ns
-base      fast    clk_core  1.360 ns  1.040 ns  0.321 ns
-ECO 1     slow    clk_core  2.967 ns  2.373 ns  0.593 ns
-ECO 1     typ     clk_core  1.988 ns  1.536 ns  0.452 ns
-ECO 1     fast    clk_core  1.359 ns  1.038 ns  0.321 ns
-ECO 2     slow    clk_core  2.967 ns  2.374 ns  0.594 ns
-ECO 2     typ     clk_core  1.989 ns  1.537 ns  0.452 ns
-ECO 2     fast    clk_core  1.359 ns  1.038 ns  0.321 ns
-all       slow    clk_fmt   1.517 ns  1.393 ns  0.124 ns
-all       typ     clk_fmt   1.040 ns  0.958 ns  0.082 ns
-all       fast    clk_fmt   0.715 ns  0.661 ns  0.054 ns
+base      slow    clk_core  2.667 ns  2.178 ns  0.489 ns
+base      typ     clk_core  1.737 ns  1.400 ns  0.337 ns
+base      fast    clk_core  1.161 ns  0.927 ns  0.233 ns
+ECO 1     slow    clk_core  2.671 ns  2.182 ns  0.489 ns
+ECO 1     typ     clk_core  1.741 ns  1.404 ns  0.337 ns
+ECO 1     fast    clk_core  1.164 ns  0.931 ns  0.233 ns
+ECO 2     slow    clk_core  2.673 ns  2.184 ns  0.489 ns
+ECO 2     typ     clk_core  1.741 ns  1.404 ns  0.337 ns
+ECO 2     fast    clk_core  1.163 ns  0.930 ns  0.233 ns
+all       slow    clk_fmt   1.682 ns  1.358 ns  0.323 ns
+all       typ     clk_fmt   1.095 ns  0.886 ns  0.209 ns
+all       fast    clk_fmt   0.747 ns  0.603 ns  0.144 ns
 ========  ======  ========  ========  ========  ========
 
 These are the figures of ``scripts/clock_report.tcl`` on the extracted wires
-of run release-01. Every revision meets the specification's 3.0 ns of
-insertion delay and 0.6 ns of skew at every corner. The late changes move the latest arrival by 2 ps at most,
-because their router reroutes a few clock leaves.
+of run release-03. Every revision meets the specification's 3.0 ns of
+insertion delay and 0.6 ns of skew at every corner. The late changes move the
+latest arrival by 4 ps at most, because their router reroutes a few clock
+leaves. Release 1.0.1 stood at 2.969 ns and 0.591 ns at the slow corner.
 
 The Liberty models give the insertion delay to the chip's timing as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
-(rising edge, run release-02; ``make views`` writes them for each revision):
+(rising edge, run release-03; ``make views`` writes them for each revision):
 
 ========  ======  ====================  ====================
 Revision  Corner  clk_core min / max    clk_fmt min / max
 ========  ======  ====================  ====================
-base      slow    2.211 / 2.774 ns      1.273 / 1.391 ns
-base      typ     1.434 / 1.864 ns      0.881 / 0.959 ns
-base      fast    0.972 / 1.277 ns      0.611 / 0.662 ns
-ECO 1     slow    2.207 / 2.772 ns      1.273 / 1.391 ns
-ECO 1     typ     1.432 / 1.862 ns      0.881 / 0.959 ns
-ECO 1     fast    0.970 / 1.276 ns      0.611 / 0.662 ns
-ECO 2     slow    2.207 / 2.772 ns      1.273 / 1.391 ns
-ECO 2     typ     1.432 / 1.862 ns      0.881 / 0.959 ns
-ECO 2     fast    0.970 / 1.276 ns      0.611 / 0.662 ns
+base      slow    2.020 / 2.486 ns      1.240 / 1.548 ns
+base      typ     1.301 / 1.622 ns      0.812 / 1.011 ns
+base      fast    0.864 / 1.087 ns      0.556 / 0.693 ns
+ECO 1     slow    2.024 / 2.490 ns      1.240 / 1.548 ns
+ECO 1     typ     1.306 / 1.627 ns      0.812 / 1.011 ns
+ECO 1     fast    0.868 / 1.090 ns      0.556 / 0.693 ns
+ECO 2     slow    2.026 / 2.492 ns      1.240 / 1.548 ns
+ECO 2     typ     1.305 / 1.626 ns      0.812 / 1.011 ns
+ECO 2     fast    0.867 / 1.089 ns      0.556 / 0.693 ns
 ========  ======  ====================  ====================
 
-Allow for an insertion delay of 2.97 ns at the slow corner, from the clock
+Allow for an insertion delay of 2.68 ns at the slow corner, from the clock
 pin to the latest register or SRAM of clk_core, on every revision. It is the
 clock report's figure, which counts an ``sg13g2_buf_4`` driving the clock pin
 (53 ps at the slow corner) and the 5% late derate. The
-``max_clock_tree_path`` arc of the slow model leaves both out: (2.774 ns +
-0.053 ns) x 1.05 = 2.968 ns on the base. With the derate that you apply to
-the models (see Using the timing models), your timing reads 2.774 x 1.05 =
-2.913 ns from the pin, plus the delay of your own driver ahead of it (run
-release-02 compared the arc with the block's flat timing).
+``max_clock_tree_path`` arc of the slow model leaves both out: (2.486 ns +
+0.053 ns) x 1.05 = 2.666 ns on the base. With the derate that you apply to
+the models (see Using the timing models), your timing reads 2.486 x 1.05 =
+2.610 ns from the pin, plus the delay of your own driver ahead of it (run
+release-03 compared the arc with the block's flat timing).
 
 Both resets are asynchronous, active low, and synchronized inside the block.
 Each must be held low for at least one period of its own clock. You can reset
@@ -363,8 +366,8 @@ cells.
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views`` fails unless every check below passes. The results are those
-of run release-02.
+``make views`` fails unless every check below passes. Every check passed on
+the views of all three revisions in run release-03, as in run release-02.
 
 ====================================================  ================================================
 Check                                                 Result (base / ECO 1 / ECO 2)
@@ -397,23 +400,25 @@ scripts, and no endpoint is left unconstrained. The worst slack is then taken
 with the slow corner's wires.
 
 The models' clock-to-output with a 20 fF load and propagated clocks (run
-release-02):
+release-03):
 
 ========  ======  ===========================  ===========================
 Revision  Corner  clk_core to ``cor_ready``    clk_fmt to ``fmt_valid``
 ========  ======  ===========================  ===========================
-base      slow    3.138 ns                     2.375 ns
-base      typ     2.007 ns                     1.573 ns
-base      fast    1.323 ns                     1.043 ns
-ECO 1/2   slow    3.141 ns                     2.375 ns
-ECO 1/2   typ     2.009 ns                     1.573 ns
-ECO 1/2   fast    1.324 ns                     1.043 ns
+base      slow    2.924 ns                     2.634 ns
+base      typ     1.865 ns                     1.644 ns
+base      fast    1.233 ns                     1.031 ns
+ECO 1     slow    2.922 ns                     2.634 ns
+ECO 1     typ     1.863 ns                     1.644 ns
+ECO 1     fast    1.231 ns                     1.031 ns
+ECO 2     slow    2.922 ns                     2.634 ns
+ECO 2     typ     1.862 ns                     1.644 ns
+ECO 2     fast    1.229 ns                     1.031 ns
 ========  ======  ===========================  ===========================
 
-Views built on the earlier layout of run rebuild-01 gave 3.680 ns on
-``cor_ready``. That layout had a hold delay cell ahead of the output buffer,
-which later layouts do not need, and both figures matched their own layouts
-(run release-02 traces it).
+Release 1.0.1's views gave 3.138 ns on ``cor_ready`` at the slow corner. The
+rebuilt tree clocks the block's registers about 0.3 ns earlier, and both
+figures matched their own layouts (runs release-02 and release-03).
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +453,7 @@ line it cannot read. It is seen to fail on every run: it times a copy of
 the slow model with the setup arc of ``cor_valid`` moved by 0.100 ns, and
 passes only if that arc alone is caught.
 
-Every arc of every model lies within its tolerance (run release-02, 604
+Every arc of every model lies within its tolerance (run release-03, 604
 arcs a model). Every setup, hold and clock tree path arc equals its flat
 figure to 0.05 ps. The largest differences, model less flat, are on
 clock-to-output:
@@ -457,7 +462,7 @@ clock-to-output:
 Corner  Clock-to-output, base / ECO 1 / ECO 2         Pin
 ======  ============================================  ==============
 slow    -2.3 / -2.3 / -2.3 ps                         ``cor_ready``
-typ     -2.2 / -2.3 / -2.3 ps                         ``cor_ready``
+typ     -2.3 / -2.3 / -2.3 ps                         ``cor_ready``
 fast    -2.2 / -2.2 / -2.2 ps                         ``cor_ready``
 ======  ============================================  ==============
 
@@ -481,15 +486,15 @@ cell delay derate (``set_timing_derate -late 1.05 -cell_delay`` and
 with the block's derated flat timing to 3 ps. Do not derate its check arcs,
 which mix data and clock delays. Instead, tighten the input constraints by
 the following margins, which the 5% derate adds to the block's own setup
-and hold requirements at its pins (run release-02, equal on the three
-revisions to 0.1 ps):
+and hold requirements at its pins (run release-03, equal on the three revisions to
+0.3 ps):
 
 ======  ===============================  ===============================
 Corner  Setup margin, worst pin          Hold margin, worst pin
 ======  ===============================  ===============================
-slow    0.225 ns (``fmt_ready``)         0.193 ns (``scan_in[2]``)
-typ     0.139 ns (``fmt_ready``)         0.126 ns (``scan_in[2]``)
-fast    0.087 ns (``fmt_ready``)         0.085 ns (``scan_in[2]``)
+slow    0.235 ns (``fmt_ready``)         0.173 ns (``scan_in[2]``)
+typ     0.142 ns (``fmt_ready``)         0.114 ns (``scan_in[2]``)
+fast    0.087 ns (``fmt_ready``)         0.077 ns (``scan_in[2]``)
 ======  ===============================  ===============================
 
 The setup and hold arcs count the delay of an ``sg13g2_buf_4`` driving the

@@ -589,6 +589,12 @@ report read a slow-corner clk_core insertion delay of 3.027 ns against
 half way along the clock trunk, which takes every clk_core sink earlier by
 the same time and leaves the rest of the layout as it was (run trunk-01).
 
+Release 1.1 reopened the freeze below the floorplan for power: the RTL,
+synthesis, floorplan, macros, pins and grid are unchanged, and the clock
+tree, the routing and the late changes were made again. The base layout that
+``make signoff`` builds at commit 8ac6a53 (run release-03) is frozen in its
+place, and ECO 1 and ECO 2 start from it.
+
 Late changes
 ------------
 

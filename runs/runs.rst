@@ -47,4 +47,12 @@ release-01  f5b094c  ECO 2         0.045     0.000     0.059      --        0   
 release-02  b6e8fc2  views, base   0.044     0.000     0.060      --        0      902,341    :doc:`release-02`
 release-02  b6e8fc2  views, ECO 1  0.045     0.000     0.059      --        0      902,898    :doc:`release-02`
 release-02  b6e8fc2  views, ECO 2  0.045     0.000     0.059      --        0      903,134    :doc:`release-02`
+power-01    4e6ab76  sign-off      0.044     0.000     0.060      --        0      902,341    :doc:`power-01`
+cts-03      996e62a  clock tree    -0.624    -14.025   0.007      --        --     --         :doc:`rebuild-04`
+groute-03   996e62a  global route  -0.629    -11.185   0.050      0         --     --         :doc:`rebuild-04`
+close-02    996e62a  closing       0.082     0.000     0.077      --        0      --         :doc:`rebuild-04`
+rebuild-04  996e62a  rebuild       0.082     0.000     0.077      0         0      --         :doc:`rebuild-04`
+release-03  8ac6a53  base          0.082     0.000     0.076      0         0      845,070    :doc:`release-03`
+release-03  8ac6a53  ECO 1         0.082     0.000     0.075      --        0      845,630    :doc:`release-03`
+release-03  8ac6a53  ECO 2         0.082     0.000     0.076      --        0      845,860    :doc:`release-03`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -13,6 +13,55 @@ status bits 30 and 31, on top of ECO 1).
 
 <img src="doc/images/stoat_img_final.png" alt="Final layout of the base revision" width="480">
 
+## Release 1.1
+
+Release 1.1 takes the block's workload power from 86.3 mW to 74.1 mW,
+under the specification's goal of 77.0 mW, on the floorplan, pins, macro
+places and supply grid of release 1.0. It is the commit that records run
+release-03, whose layouts the flow of commit 8ac6a53 built from a clean clone
+(`make -j3 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, then the release
+bars on each revision by hand). The saving is in the clock tree, now built
+with buffers sized to their loads and fewer levels: its cells draw 7.4 mW
+where they drew 19.3 mW. Run power-01 shows where release 1.0.1's power
+went, run rebuild-04 how the new tree was brought to the release margins,
+and run release-03 says which stages of the clean build ran again after two
+fixes found by its first record.
+
+| Figure | Specification | Release 1.1 base | ECO 1 | ECO 2 | Release 1.0.1 base |
+|---|---|---|---|---|---|
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS (release-02) |
+| Power, workload at the typical corner | <= 77.0 mW | 74.1 mW | 74.2 mW | 74.2 mW | 86.3 mW |
+| clk_core setup, slow / typical / fast | >= +0.044 ns at the slow corner (release 1.0's margin) | +0.082 / +2.363 / +2.807 ns | +0.082 / +2.357 / +2.801 ns | +0.082 / +2.356 / +2.806 ns | +0.044 / +2.312 / +2.799 ns |
+| Hold, slow / typical / fast | >= +0.060 ns at the fast corner | +0.193 / +0.130 / +0.077 ns | +0.193 / +0.130 / +0.080 ns | +0.192 / +0.130 / +0.079 ns | +0.217 / +0.127 / +0.060 ns |
+| Hold, sign-off's worst | >= 0 | +0.076 ns | +0.075 ns | +0.076 ns | +0.060 ns |
+| clk_core insertion delay, slow / typical / fast | <= 2.969 ns at the slow corner | 2.667 / 1.737 / 1.161 ns | 2.671 / 1.741 / 1.164 ns | 2.673 / 1.741 / 1.163 ns | 2.969 / 1.990 / 1.360 ns |
+| clk_core skew, slow / typical / fast | <= 0.591 ns at the slow corner | 0.489 / 0.337 / 0.233 ns | 0.489 / 0.337 / 0.233 ns | 0.489 / 0.337 / 0.233 ns | 0.591 / 0.451 / 0.321 ns |
+| Clock nets, largest fanout | <= 8 | 1,880 nets, 8 | 1,880 nets, 8 | 1,880 nets, 8 | 2,588 nets, 8 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no pin over a limit | no pin over a limit | no pin over a limit | no pin over a limit |
+| Static IR drop, worst rail | <= 3% | 0.080% (0.96 mV) | 0.083% (0.99 mV) | 0.083% (0.99 mV) | 0.123% (1.47 mV) |
+| Supply current density, typical / fast | <= the kit's DC average limit | 0.206 / 0.207 of it (Metal1 rails) | 0.211 / 0.211 | 0.211 / 0.211 | 0.310 / 0.295 (Metal1 cell pins; fast from run power-01) |
+| Clock net current density, average / RMS | <= the kit's limit | 0.217 / not judged, no kit limit | 0.217 / not judged | 0.217 / not judged | 0.255 / not judged |
+| Clock trunk's wide-wire rule, read back | 0.40 um on Metal4 and Metal5 | 7 trunk nets, 193 segments, all at 0.40 um | same | same, 194 segments | default width (open item then) |
+| Instances added or moved | <= 300 | -- | 50 added, 0 moved; 108 nets rerouted | 10 added, 0 moved; 26 nets rerouted | 50 and 11 added |
+| Rounder's slack to its result registers | base: >= 0.75 ns | 0.937 ns | 0.917 ns | 0.860 ns | 0.847 ns |
+| Standard-cell area | -- | 845,070 um2 | 845,630 um2 | 845,860 um2 | 902,341 um2 |
+| Scan shift, four-state checks, floorplan and scan rules | pass | pass | pass | pass | pass |
+| Hand-off views, timing models against flat timing | within 5 ps (clock-to-output 1%) | 604 arcs a corner, worst -2.3 ps | same | same | worst -2.3 ps |
+
+The margins of release 1.0 are kept or bettered on every revision. No RTL
+changed: the clock gates and the SRAM enables were read against the
+workload (run power-01) and left as they are, since the tree alone met the
+goal.
+
+To rebuild release 1.0.1, check out commit 4e6ab76 in a clone of its own,
+link its `build/` to an empty folder and run `make -j3 signoff
+NUM_THREADS=8`; the layouts repeat exactly only at that thread count. Run
+power-01 rebuilt its base with `make -j2 finish NUM_THREADS=8` in such a
+checkout, ran `signoff run signoff/stoat_img.toml` on it, and measured the same
+86.3 mW, +0.044 ns of setup and 902,341 um2 of cells as its record. Its
+limits file predates the power goal, so its lock check fails against the
+locked limits of this release.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 4e6ab76, with the figures of run release-02. It
@@ -75,7 +124,7 @@ which wrote `runs/signoff.csv` (SIGNOFF PASS, 28, 29 and 29 checks), and with
 made by hand in the same checkout, because the tool refuses `--record` and
 `--release` in one run (run release-01 says how).
 
-## Targets and results
+## Release 1.0 targets and results
 
 Every figure is from run release-01 (`make -j3 signoff NUM_THREADS=8` from
 an empty build folder; the clone moved from commit 7203937 through 46fa342 to
@@ -134,6 +183,11 @@ off by run signoff-04), whose clock insertion delay was 3.027 ns at the slow
 corner; commit 2ddcb0f added one stage, a repeater half way along the clock
 trunk, which took every clk_core sink 0.058 ns earlier (run trunk-01). The
 specification states both freezes.
+
+Release 1.1 rebuilt the base from the clock tree on (commit 8ac6a53, run
+release-03), on the same floorplan, macros, pins and grid. That base layout
+is the late changes' frozen start from release 1.1 on, and ECO 1 and ECO 2
+were made again on it by the same scripts.
 
 ## Late changes
 
@@ -201,7 +255,9 @@ folder the whole target took 269 minutes of stage time (189 for the base,
 80 for the two late changes), plus 30 to 40 minutes a sign-off run beside
 the next stage, on 15 cores (run release-01). The views with their checks
 took 18 minutes for the three revisions side by side, and the current
-density checks about 3 minutes a revision (run release-02).
+density checks about 3 minutes a revision (run release-02). In run
+release-03 the base took 66 minutes of stage time, the two late changes 35,
+and each sign-off run about 14 minutes beside the next stage.
 
 The sign-off command leaves the kit's extra DRC rules out, as it does for a
 release of over 10,000 cells (`[decks] extra_rules = false`). Two of those
