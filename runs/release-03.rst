@@ -108,6 +108,40 @@ base, beside the same report on release 1.0.1's base (run power-01):
    buffers outside the tree         11.800          11.619
    hold buffers                     0.587 (1,192)   0.603 (1,323)
 
+An excerpt of the report on this run's base (``build/power_report/base/report.txt``,
+written by ``scripts/power_report.py``), in the same sections as run power-01's:
+
+.. code-block:: text
+
+   Gated branches by level below the clock gates, summed over the gates
+     level  cells  idle  nets        load fF          wire um  gates   regs  SRAMs other       mW  masters
+     gates     63     0    63     7.7/17.3       24.9/473.5        0      2      0     0    0.240  slgcp_1:63
+     1         71     0    71    16.8/78.2      517.5/3012.1       0    109      0     7    0.522  buf_16:2 buf_2:19 buf_4:8 buf_8:42
+     2        217     0   217    16.9/28.0      253.1/1762.1       0    744      0     0    0.870  buf_16:3 buf_2:132 buf_4:53 buf_8:29
+     3        528     0   528     6.3/23.8       30.3/891.8        0    635      0     1    0.719  buf_16:1 buf_2:507 buf_4:17 buf_8:3
+     4        446     0   446    16.2/23.8      138.9/640.2        0   2243      0     0    1.097  buf_16:2 buf_2:299 buf_4:138 buf_8:7
+     5        155     0   155    18.9/23.8      183.2/478.8        0    941      0     0    0.547  buf_16:5 buf_2:88 buf_4:62
+     6         33     0    33    23.5/23.8      195.8/1225.8       0    260      0     0    0.399  buf_16:1 buf_2:20 buf_4:9 buf_8:3
+     branch cells below the gates: 4.154 mW
+
+   gate                                                clock  enable  pulses  flops  cells  flops mW branch mW  gate mW flops+branch
+   u_engine.u_product_gate.u_cell                   clk_core   0.831   0.831    420    177     3.670     1.426    0.007        5.096
+   u_engine.u_sum_gate.u_cell                       clk_core   0.831   0.831    168     46     1.937     0.335    0.005        2.272
+   u_engine.u_butterfly_gate.u_cell                 clk_core   0.831   0.831    144     49     1.888     0.373    0.006        2.260
+
+   unit                         cells  by name  internal  switching  leakage  total mW   share
+   u_engine                     26086     2863    15.753      9.161    0.005    24.919   33.6%
+   u_crossbar                    8877     2260    31.620      6.927    0.004    38.551   52.0%
+   clock tree                    1815        0     3.013      4.434    0.001     7.447   10.1%
+
+   cause                 cells       mW  masters
+   slew/capacitance        721    1.258  buf_1:83 buf_2:13 buf_4:129 buf_8:496
+   placement repair       6343    9.135  buf_1:4550 buf_16:9 buf_2:1244 buf_4:424 buf_8:116
+   hold                   1323    0.603  buf_2:2 buf_8:1 dlygate4sd3_1:1320
+
+The SRAM section is unchanged: each bank enabled in 0.44 of the cycles,
+written in 0.23 and read in 0.208, 25.614 mW for the ten SRAMs.
+
 Each saving lies where run power-01 put the cost: the tree's own cells, and
 most of all the gated branches, whose ``sg13g2_buf_16`` cells are now sized
 to their loads. Registers, SRAMs and the repairs outside the tree are
