@@ -39,6 +39,16 @@ Port               Dir   Bits       Clock     Function
 Correlator beats
 ----------------
 
+The source keeps a beat on offer valid and unchanged until it is taken, and
+raises ``cor_valid`` without waiting for ``cor_ready``; the block relies on
+both. While a status beat waits to enter the FIFO, ``cor_ready`` rises only in
+the cycle after a beat other than end of image has been offered, and falls in
+the cycle after that beat is taken, so the input takes at most one beat every
+second cycle. For this reason ``cor_ready`` is low for one cycle after the
+first beat of a load that starts in the first ready cycle after a transform.
+A source that waited for ``cor_ready`` would wait until the status beat is
+written, and with ``rst_fmt_n`` held low, until the formatter reset ends.
+
 ``cor_side[31:30]`` gives the beat type.
 
 =====  ==================  =========================================================
@@ -101,7 +111,7 @@ Bits     Field                Meaning
 19:12    malformed            visibilities whose coordinates do not sum to zero, saturating
 27:20    outside              visibilities outside the hexagon of radius R, saturating
 28       loss                 a formatter reset or a dropped beat since the previous status
-                              beat was written into the FIFO
+                              beat was written into the FIFO; a clk_core reset clears it
 29       reset                first status beat after a clk_core reset; counts are zero
 30       row saturation       reserved, 0
 31       column saturation    reserved, 0
@@ -118,11 +128,21 @@ Event                     Outcome
 ========================  ===========================================================================
 ``rst_core_n`` low        The image in progress is lost and the configuration returns to its reset
                           values. ``cor_ready`` is low until the 256-cycle clear pass after release
-                          has ended. The FIFO is flushed: ``fmt_valid`` falls on a clk_fmt edge and
-                          no stale entry is sent. The first formatter beat afterwards is a status
+                          has ended. The FIFO is flushed: beats at its head can still transfer,
+                          unchanged and in order, at the first three clk_fmt rising edges after
+                          ``rst_core_n`` falls (two request synchronizer stages, then the output
+                          register; four edges where the first stage resolves late). They belong
+                          to the lost image or to earlier ones. ``fmt_valid`` is then low until the
+                          flush and the clear pass have ended, and no stale entry is sent. The
+                          first formatter beat afterwards is a status
                           beat with the reset flag set.
+                          The reset clears the loss flag. That status beat has it set when a
+                          formatter reset overlaps the clk_core reset or follows it before the
+                          beat is written, and may have it set when one ended a few cycles before.
 ``rst_fmt_n`` low         ``fmt_valid`` is low at once and stays low until the flush ends. The
-                          transform goes on, and the beats it offers during the flush are dropped.
+                          beats in the FIFO, a status beat among them, are discarded and not sent.
+                          The transform goes on, and the beats it offers during the flush are
+                          dropped, except a status beat, which is held until the flush ends.
                           The next status beat written into the FIFO has the loss flag set.
 Both low                  As for ``rst_core_n``; the loss flag of the first status beat is also set.
 ========================  ===========================================================================
@@ -142,15 +162,22 @@ point
 Two beats with visibilities at one lattice      The later beat's value is kept.
 point
 Both lanes of a beat in one bank                Lane 0 is written first, lane 1 one cycle later;
-                                                ``cor_ready`` is low for that cycle.
+                                                the beat costs at most one cycle of ``cor_ready``
+                                                low. A lane dropped as malformed or outside the
+                                                hexagon is not written and conflicts with nothing.
 Configuration beat between visibilities         Applies to the visibilities after it only.
 Window entry written and read in one beat       Not possible: a window beat writes the tables while
                                                 no visibility is in the apodizer.
 End-of-image beat while a status beat waits     Not accepted until that status beat is in the FIFO;
-                                                visibility and configuration beats are still accepted.
+                                                visibility and configuration beats are still
+                                                accepted, at most one every second cycle.
 Stage read and write-back on one bank           Not possible: reads and writes of one cycle are in
                                                 opposite halves of the banks.
 Pixel beat offered while the FIFO flushes       Dropped; the loss flag is set.
-Status beat while the FIFO flushes              Held until the flush ends, and then written with the
-                                                loss flag set.
+Status beat while the FIFO flushes              Held until the flush ends, then written with the
+                                                loss flag as bit 28 defines it: set after a
+                                                formatter reset, clear after a clk_core reset
+                                                alone. A clk_core reset's flush ends on clk_fmt
+                                                edges, so while clk_fmt is stopped the beat and
+                                                the next end-of-image beat wait.
 ==============================================  ========================================================

@@ -243,9 +243,11 @@ against a write.
 The crossbar stalls a later request by one cycle when two requests of the same
 cycle meet on one bank. The schedule above never causes that. The load does:
 when both lanes of a beat fall in one bank, lane 0 is written first and lane 1
-one cycle later, and ``cor_ready`` is low for that cycle. A later write to the
-same sample replaces an earlier one (a duplicate visibility keeps its last
-value; within a beat, lane 1 is later).
+one cycle later, and the beat costs at most one cycle of ``cor_ready`` low. A
+lane dropped as malformed or outside the hexagon is not written, so it
+conflicts with nothing. A later write to the same sample replaces an earlier
+one (a duplicate visibility keeps its last value; within a beat, lane 1 is
+later).
 
 Output order and index
 ----------------------
@@ -267,35 +269,47 @@ The output stage holds the status of the image being transformed in its
 status register until that image's status beat enters the FIFO. The counts are
 captured at the end-of-image beat, and the live counters then start again for
 the next image. The loss flag is sampled when the status beat is written into
-the FIFO and cleared by that write. A new loss in the same cycle takes
-priority and is kept for the next status beat. The bit layout is in the
-interface description.
+the FIFO and cleared by that write or by a clk_core reset. A new loss in the
+same cycle takes priority and is kept for the next status beat. The bit
+layout is in the interface description.
 
 An end-of-image beat is not accepted while an earlier status beat is still
 waiting to enter the FIFO. Visibility and configuration beats can still be
-accepted then.
+accepted then, at most one every second cycle. Both hold for a source that
+keeps the handshake rules of the interface description, section Correlator
+beats.
 
 Throughput
 ----------
 
 At ``ENGINE_WIDTH`` = 4 the image budget is 8,600 cycles. With R = 15 (721
-visibilities in 361 beats), the correlator always valid and the formatter
-always ready, the schedule gives about:
+visibilities in 361 beats), the correlator always valid, the formatter always
+ready and clk_fmt at 100 MHz, the longest image interval of the workload run
+splits as follows (run trace-01):
 
-=================================  ==========
-Phase                              Cycles
-=================================  ==========
-Load (361 beats and bank stalls)   410
-Stages 0 to 4, 5 x 1,036           5,180
-Stage 5, limited by the FIFO read  1,380
-Status beat                        20
-Total                              6,990
-=================================  ==========
+=================================================  ==========
+Phase                                              Cycles
+=================================================  ==========
+Load: 361 beats, the end-of-image beat and stalls  409
+End-of-image beat to transform start               9
+Stages 0 to 4, 5 x 1,036 and the start cycle       5,181
+Stage 5, paced by the FIFO's free entries          1,545
+Transform end to ``cor_ready`` rising              1
+Total                                              7,145
+=================================================  ==========
 
-Stage 5 is limited by the read side: one beat of four pixels each clk_fmt
-cycle, 1,024 beats in 10.24 us, which is 1,365 clk_core cycles. The workload
-run of the testbench measures the interval between accepted end-of-image
-beats and prints ``FIGURE image_cycles`` and ``FIGURE engine_width``.
+The workload run of the testbench measures the total, the longest interval
+between accepted end-of-image beats, and prints ``FIGURE image_cycles`` and
+``FIGURE engine_width`` (7,145 in run release-03). Run trace-01 read the
+phases from the same simulation with a monitor that is not part of the
+testbench.
+
+Stage 5 is paced by the FIFO's free entries as the write side counts them.
+That count lags the reads by the read pointer's synchronizers, and the 16
+entries do not cover that loop, so the FIFO runs empty about one clk_fmt cycle
+in nine: the 1,024 pixel beats of an image span 1,150 clk_fmt cycles, 126 of
+them without a beat. The status beat goes into the FIFO as the next load
+starts.
 
 Clocks, resets and modes
 ------------------------
@@ -330,9 +344,10 @@ acknowledge handshake that acts on each domain's own clock edges:
 - The FIFO storage has no reset.
 
 A reset of clk_core alone ends the image in progress and returns the
-configuration to its reset values. ``fmt_valid`` falls on a clk_fmt edge, the
-clear pass runs, and the first beat after it is a status beat with the reset
-flag set, so the formatter never joins a partial image to the next.
+configuration to its reset values. ``fmt_valid`` falls within the few clk_fmt
+edges that the interface description gives under Resets, the clear pass runs,
+and the first beat after it is a status beat with the reset flag set, so the
+formatter never joins a partial image to the next.
 
 A reset of clk_fmt alone leaves the transform running. The output stage drops
 beats until the flush has ended, and the next status beat written into the

@@ -55,4 +55,5 @@ rebuild-04  996e62a  rebuild       0.082     0.000     0.077      0         0   
 release-03  8ac6a53  base          0.082     0.000     0.076      0         0      845,070    :doc:`release-03`
 release-03  8ac6a53  ECO 1         0.082     0.000     0.075      --        0      845,630    :doc:`release-03`
 release-03  8ac6a53  ECO 2         0.082     0.000     0.076      --        0      845,860    :doc:`release-03`
+trace-01    903d10d  RTL trace     --        --        --         --        --     --         :doc:`trace-01`
 ==========  =======  ============  ========  ========  =========  ========  =====  =========  ====================================

@@ -1,8 +1,8 @@
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 21c4b7b..5045b2d 100644
+index 3928d8e..76d1775 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -173,9 +173,16 @@ product z = y * W has the components
+@@ -173,9 +173,16 @@
     z_re = y_re * C - y_im * S,   z_im = y_re * S + y_im * C
  
  Each component is then scaled by the stage's right shift s (0, 1 or 2),
@@ -21,7 +21,7 @@ index 21c4b7b..5045b2d 100644
  
  A saturation event is any component that sat16 clamps. Events of stages 0 to
  2 are row-pass events, those of stages 3 to 5 column-pass events.
-@@ -187,14 +194,12 @@ digits of a 6-bit value. Stage 5 does not write results back. It sends the
+@@ -187,14 +194,12 @@
  real parts to the output stage and writes zero to both halves of each word it
  read.
  
@@ -42,7 +42,7 @@ index 21c4b7b..5045b2d 100644
  
  Stage schedule
  --------------
-@@ -533,13 +538,25 @@ Late changes
+@@ -615,13 +620,25 @@
  
  After netlist freeze the floorplan, macros, grid and clock tree stay fixed.
  Each change is a script on the routed database that adds or moves at most 300

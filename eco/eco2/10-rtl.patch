@@ -1,10 +1,10 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 17f51a1..4cbfdb0 100644
+index d7a5163..77f2ee1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -103,12 +103,16 @@ Bits     Field                Meaning
+@@ -113,12 +113,16 @@
  28       loss                 a formatter reset or a dropped beat since the previous status
-                               beat was written into the FIFO
+                               beat was written into the FIFO; a clk_core reset clears it
  29       reset                first status beat after a clk_core reset; counts are zero
 -30       row saturation       reserved, 0
 -31       column saturation    reserved, 0
@@ -22,24 +22,29 @@ index 17f51a1..4cbfdb0 100644
  
  Resets
  ------
-@@ -120,10 +124,11 @@ Event                     Outcome
-                           values. ``cor_ready`` is low until the 256-cycle clear pass after release
-                           has ended. The FIFO is flushed: ``fmt_valid`` falls on a clk_fmt edge and
-                           no stale entry is sent. The first formatter beat afterwards is a status
+@@ -135,7 +139,7 @@
+                           to the lost image or to earlier ones. ``fmt_valid`` is then low until the
+                           flush and the clear pass have ended, and no stale entry is sent. The
+                           first formatter beat afterwards is a status
 -                          beat with the reset flag set.
 +                          beat with the reset flag set and both saturation flags clear.
- ``rst_fmt_n`` low         ``fmt_valid`` is low at once and stays low until the flush ends. The
-                           transform goes on, and the beats it offers during the flush are dropped.
+                           The reset clears the loss flag. That status beat has it set when a
+                           formatter reset overlaps the clk_core reset or follows it before the
+                           beat is written, and may have it set when one ended a few cycles before.
+@@ -143,7 +147,8 @@
+                           beats in the FIFO, a status beat among them, are discarded and not sent.
+                           The transform goes on, and the beats it offers during the flush are
+                           dropped, except a status beat, which is held until the flush ends.
 -                          The next status beat written into the FIFO has the loss flag set.
 +                          The next status beat written into the FIFO has the loss flag set, and
 +                          its saturation flags are those of its image.
  Both low                  As for ``rst_core_n``; the loss flag of the first status beat is also set.
  ========================  ===========================================================================
  
-@@ -153,4 +158,9 @@ Stage read and write-back on one bank           Not possible: reads and writes o
- Pixel beat offered while the FIFO flushes       Dropped; the loss flag is set.
- Status beat while the FIFO flushes              Held until the flush ends, and then written with the
-                                                 loss flag set.
+@@ -180,4 +185,9 @@
+                                                 alone. A clk_core reset's flush ends on clk_fmt
+                                                 edges, so while clk_fmt is stopped the beat and
+                                                 the next end-of-image beat wait.
 +Saturation event while a status beat is sent    Not possible: an image's status beat is sent after the
 +                                                last rounding of its transform and before the next
 +                                                transform starts.
@@ -47,12 +52,12 @@ index 17f51a1..4cbfdb0 100644
 +                                                rounding comes at least 9 cycles after the start.
  ==============================================  ========================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5045b2d..cfaf772 100644
+index 76d1775..364be0a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -280,6 +280,24 @@ An end-of-image beat is not accepted while an earlier status beat is still
- waiting to enter the FIFO. Visibility and configuration beats can still be
- accepted then.
+@@ -284,6 +284,25 @@
+ keeps the handshake rules of the interface description, section Correlator
+ beats.
  
 +The two saturation flags report whether any component was clamped in the
 +image's row passes (stages 0 to 2) or in its column passes (stages 3 to 5).
@@ -67,15 +72,16 @@ index 5045b2d..cfaf772 100644
 +- Between the last rounding of an image and the next transform start the
 +  flags do not change. The status beat of the image is sent in that
 +  interval, since the next end-of-image beat waits for it, so the flags need
-+  no capture register. A status beat that a flush drops is sent again with
-+  the same flags.
++  no capture register. A status beat whose write a flush refuses is written
++  after the flush with the same flags; one already in the FIFO is discarded
++  by a formatter reset and not sent.
 +- A clk_core reset clears both flags, so the status beat after it has them
 +  at 0. A clk_fmt reset leaves them unchanged.
 +
  Throughput
  ----------
  
-@@ -358,8 +376,11 @@ Clock gating is hand-instantiated through ``stoat_clock_gate``
+@@ -375,8 +394,11 @@
  (``sg13g2_slgcp_1``) on every register group with an enable: each engine
  pipeline stage, the capture registers of each bank, the apodizer, the
  configuration registers, the output stage and the FIFO storage. The rounder
@@ -89,7 +95,7 @@ index 5045b2d..cfaf772 100644
  
  Unit interfaces
  ---------------
-@@ -384,6 +405,10 @@ Signal                 From, to            Bits   Meaning
+@@ -401,6 +423,10 @@
  ``stage_shift``        ingest, engine      12     right shift of stage k in bits 2k+1:2k (3 acts as 2)
  ``xform_done``         engine, ingest,     1      pulse in the cycle of the last write of stage 5
                         output
@@ -100,7 +106,7 @@ index 5045b2d..cfaf772 100644
  ``pix_valid``          engine, output      1      pixel beat
  ``pix_data``           engine, output      64     pixel i in bits 16i+15:16i
  ``pix_index``          engine, output      12     {kv, ku} of the beat
-@@ -550,13 +575,15 @@ eco1       round half to even at every stage                    change 1
+@@ -632,13 +658,15 @@
  eco2       sticky saturation flags in status bits 30 and 31     changes 1, 2
  =========  ===================================================  ==============
  
